@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand, and each finding came with a case that
+fails. R1 to R12 are from that reading. S1 to S6 are from a second reading of
+the plan, which looked at link restarts, resets of one side and lost frames.
+The fixes of S1 to S6 are in the plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - On a back-pressured port a sentinel freed at D4 goes back to the free
+       list while the read of the cell after it still waits in the ready
+       queue. A write pops that cell and overwrites it, and the port sends
+       another packet's payload with a good CRC.
+     - high
+     - A sentinel is freed when its successor's read is issued, and the MC
+       performs accesses to one address in issue order.
+     - ``model/pipeline.m``, test=backpressure
+   * - R2
+     - The FIFO was counted in cells. With 65-byte packets a cell drains in
+       5.2 ns on average, so four entries round a 28 ns loop carry about
+       120 M cells/s against the 147 M a port needs.
+     - high
+     - The FIFO is stored and counted in beats, and a cell of 32 bytes or
+       less takes one. Four cells then hold full port rate for full cells and
+       97% of it for the 65-byte mix.
+     - test=workload (line rate of at least 200 Gb/s), test=hot_port
+   * - R3
+     - Reads for one port in consecutive cycles return 512 bits a cycle onto a
+       256-bit link. Four such reads overwrite two cells in the read path.
+     - high
+     - No two reads for one port in consecutive cycles, and the read path
+       holds the second beat one cycle.
+     - test=hot_port with the read-path assertion
+   * - R4
+     - H is written at the end of D4, so a queue picked again three or four
+       cycles later reads a stale head and sends a cell twice or looks empty.
+     - high
+     - Head writes of D4 and the two cycles after it are compared with the
+       queue in D2, newest first. The register-file model returns old data
+       during a write of the same row.
+     - ``model/pipeline.m``, test=single_queue
+   * - R5
+     - A transmit reset drops ``link_ready`` while up to six reads for the port
+       are in the MC, which cannot be stalled.
+     - high
+     - Cells for a port that is down are discarded at the top and counted. Its
+       space counter is reloaded after its last read has returned.
+     - test=reset_tx
+   * - R6
+     - A reset of one side of an asynchronous FIFO puts its pointers out of
+       step, and the other side resends stale frames.
+     - high
+     - Both sides of each asynchronous FIFO reset together, and each side is
+       released after the other has acknowledged.
+     - test=reset_core, test=reset_tx, test=reset_rx, test=reset_apb
+   * - R7
+     - A receive reset clears the credits of an idle destination that holds
+       its whole grant. The fabric has nothing left to return, the queue grows,
+       and admission then drops every packet.
+     - high
+     - Credit limits are cumulative and repeated by the fabric every
+       microsecond, and a core or transmit reset restarts the link with an
+       init frame.
+     - ``model/credit.m``, test=reset_rx
+   * - R8
+     - With 25 ps of uncertainty the lane-clock window is empty, and with RVT
+       scan flops and a top-level buffer strip (about 160 ps unshared) even
+       10 ps fails at SS. The strip also breaks abutment.
+     - high
+     - No strip, partitions abut the south edge, LVT lane flops and port
+       buffers, and a delay element sized to the mean data delay. The lane
+       clocks keep 10 ps each way, because the requirement is a 25 ps window
+       and PLL jitter is common to clock and data. The 25 ps stays on all
+       ``fab_tx_clk`` register paths.
+     - sign-off timing of ``tm_port`` at SS and FF, the lane-skew script, the
+       flat-timing script
+   * - R9
+     - The cell-count limits are twice the estimates, so a partition of
+       63,000 instances would pass.
+     - medium
+     - None. The limits are ceilings, because synthesis settings alone move
+       the count by half. The first synthesis count sets FIFO_DEPTH, and
+       utilization is checked by script.
+     - first synthesis in the run table, ``scripts/check_floorplan.py``
+   * - R10
+     - Sign-off adds the required macro power to the Liberty figures, so the
+       macros count 84 mW instead of 51 mW.
+     - medium
+     - Sign-off gets run-time copies of the macro views without power groups.
+     - sign-off power and IR drop at the top
+   * - R11
+     - Each level meets its own core-clock budget while the flat insertion
+       reaches 600 to 620 ps at SS.
+     - medium
+     - Budgets by level: 330 ps to the partition's clock pin and 250 ps inside
+       it, with 50 ps of skew each.
+     - clock tree reports of both levels, the flat-timing script
+   * - R12
+     - At the top the partition's timing view folds the lane clock tree into
+       its arcs, so derating counts OCV twice and the lane window fails there
+       while it passes in the partition.
+     - medium
+     - The window is closed at the partition's pins, and the flat-timing
+       script is the reference at the top.
+     - the flat-timing script at SS and FF
+   * - S1
+     - After a link restart the fabric still repeats its old limit, which the
+       port takes as a new grant on top of zero frames taken. It sends more
+       frames than the fabric has room for.
+     - high
+     - Credit messages and init frames carry a session number, and the link
+       comes up only on a message of the new session.
+     - ``model/credit.m``, test=reset_tx
+   * - S2
+     - After a transmit reset, cells waiting in the port's ready queue either
+       never free their sentinels or are sent later without credit.
+     - high
+     - They become drop entries that push their sentinels, and the link comes
+       up only after the top has flushed the port.
+     - test=reset_tx
+   * - S3
+     - A frame corrupted on the lanes is dropped by the fabric but counted as
+       taken by the port, so each one costs a credit for good.
+     - high
+     - Count frames carry the frames sent per destination, and the fabric
+       corrects its received count from them.
+     - test=errors
+   * - S4
+     - A receive reset released in the middle of a message makes the port read
+       the following bytes one byte off, with wrong limits.
+     - high
+     - Messages are three bytes followed by a gap, other runs are ignored, and
+       the lane is ignored after a reset until valid is seen low.
+     - test=reset_rx, test=errors, ``model/credit.m``
+   * - S5
+     - A transmit reset cuts a packet, and after the restart the next cells of
+       that queue join the fabric's partial packet into one wrong packet.
+     - high
+     - Each queue of the port skips to its next packet start, and the fabric
+       drops partial packets on an init frame.
+     - test=reset_tx
+   * - S6
+     - After a core reset the NP sends the rest of the packet it was in, and
+       the segmenter takes it as a whole packet with the wrong queue.
+     - high
+     - The segmenter discards beats up to and including the first
+       ``np_tlast`` after a reset.
+     - test=reset_core

@@ -1,0 +1,817 @@
+==================
+Thermal-TM plan
+==================
+
+Design
+======
+
+Thermal-TM is one 200 Gb/s slice of the fabric-side traffic manager of a
+core-router line card, built in ASAP7 for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C). Packets come in from the network processor (NP) on a 256-bit
+AXI4-Stream port with the destination queue in ``np_tuser``. The segmenter cuts
+them into 64-byte cells, and the buffer manager writes each cell to external
+buffer memory through the memory controller (MC) and links it into one of 256
+queues (64 fabric destinations by four classes). The dequeue scheduler picks
+queues that hold cells and have fabric credit, the bank scheduler issues their
+MC reads, and the read path carries the returned cells to four port
+partitions. Each port frames its cells, trims the last cell of a packet to its
+real length, and stripes the frames over four 16-bit lanes to the fabric
+chiplet. The fabric returns credits per destination on one receive lane per
+port, and those credits flow back into the dequeue scheduler.
+
+.. code-block:: text
+
+   NP --> segmenter --> buffer manager --> mc_wr --> buffer memory (MC)
+                            |  link RAM, head and tail tables, free lists
+                            v
+                        256 queues --> dequeue scheduler (D0..D4)
+                                              |
+                                        ready queues --> bank scheduler --> mc_rd
+                                                                              |
+                        read path <-- mc_rd_resp <----------------------------+
+                            |
+            u_port0 .. u_port3: FIFO --> framer --> lane_tx --> fabric lanes
+                                credit_rx <-- fabric receive lane
+                            |
+              credit levels --> dequeue scheduler
+
+The design has two levels. The top, ``thermal_tm``, holds the segmenter, the
+buffer manager with its ten macros, the two schedulers, the read path and the
+APB registers. The port partition, ``tm_port``, is hardened once and placed four
+times (``u_port0`` to ``u_port3``). The ports, formats and registers seen from
+outside are specified in the interface document.
+
+Rates and sizes
+===============
+
+A 65-byte packet takes 85 bytes of line time at 200 Gb/s once its 20 bytes of
+preamble and gap are added, so the slice must carry
+200 Gb/s / (85 x 8 bit) = 294 Mpps. Such a packet makes two cells, a full one
+and one of a single byte.
+
+On the ports a frame is a 12-byte header, the cell's payload and a 4-byte
+CRC-32, padded with zeros to a whole lane cycle of 8 bytes (four lanes of 16
+bits). A full cell gives 12 + 64 + 4 = 80 bytes, or ten lane cycles. The
+trimmed one-byte cell gives 12 + 1 + 4 = 17 bytes, padded to 24. A 65-byte
+packet therefore needs 104 bytes, and 294 Mpps x 104 x 8 bit = 245 Gb/s. If
+the last cell were padded to a full frame it would need 160 bytes and 376 Gb/s.
+The four ports carry 4 ports x 4 lanes x 16 bit x 1.25 GHz = 320 Gb/s, so only
+the trimmed frames fit. This follows the variably formed frame of the
+traffic-manager throughput analysis among the reference documents (section
+3.2, Choice of maximum CFrame Payload size at B).
+
+On the core side the NP delivers one 32-byte beat per cycle, so a 65-byte
+packet takes three cycles and the NP can offer at most 333 Mpps. At line rate
+the buffer manager writes and reads 2 x 294 = 588 M cells/s each way, out of
+1,000 M slots per second (one write and one read per core cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - cells
+     - 16,384 of 64 bytes (1 MiB), address {bank[3:0], row[9:0]}
+   * - cells for data
+     - 16,128 (256 cells are held as queue sentinels)
+   * - queues
+     - 256, queue id {destination[5:0], class[1:0]}
+   * - destinations
+     - 64, sixteen per port, port = destination[5:4]
+   * - banks
+     - 16, row cycle tRC of 2 to 8 core cycles
+   * - packet length
+     - 1 to 9,600 bytes, so at most 150 cells
+   * - port FIFO
+     - FIFO_DEPTH cells, stored and counted as 2 x FIFO_DEPTH beats of 256 bits
+
+Port FIFO depth
+---------------
+
+A port drains a full cell, two beats, every 8 ns. A cell of 32 bytes or less
+takes one beat of FIFO space, because its byte count is known when its read is
+issued. The loop from a beat slot freed by the framer to the next beat that the
+framer can read is 12 ns of MC latency plus about 13 ns of pointer
+synchronizers, space return, read issue, read path and FIFO write. We budget it
+at 28 ns at most.
+
+With N beat slots and a drain time d per beat, N beats go round the loop every
+loop + d, so the port runs at N x d / (loop + d) of its rate, and at full rate
+while N >= loop / d + 1.
+
+* Full cells drain at d = 4 ns, so they need 28 / 4 + 1 = 8 slots, which is
+  FIFO_DEPTH = 4.
+* The 65-byte mix sends three beats in 13 lane cycles (10.4 ns), so d = 3.47 ns.
+  With the expected 25 ns loop it needs 25 / 3.47 + 1 = 8.2, so 9 slots, and 8
+  slots still give 8 x 3.47 / (25 + 3.47) = 97% of port rate. At the 28 ns
+  bound 8 slots give 88%.
+* Line rate asks 245 / 4 = 61 Gb/s of each 80 Gb/s port, which is 76%.
+
+FIFO_DEPTH is the sizing parameter of the partition, with a range of 4 to 7.
+It is set to 6 (12 slots, full rate for both mixes at the 28 ns bound) until the
+first synthesis count, and then to the value that brings the partition nearest
+21,000 instances.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - unit
+     - level
+     - job
+   * - ``tm_segmenter``
+     - top
+     - cuts packets into cells, admission, discard after a core reset
+   * - ``tm_buffer_manager``
+     - top
+     - link RAM, head and tail tables, sixteen free lists, link RAM
+       initialization, dequeue pipeline
+   * - ``tm_bank_scheduler``
+     - top
+     - row cycle of the banks, read issue from the ready queues, bank of each
+       write
+   * - ``tm_dequeue_scheduler``
+     - top
+     - one scheduler per port over its 64 queues, credit reservations, FIFO
+       space, port flush and partial-packet skipping
+   * - ``tm_read_path``
+     - top
+     - read data from the north edge to the four port links
+   * - ``tm_apb_regs``
+     - top
+     - registers in the core domain behind an APB request and acknowledge
+       bridge
+   * - ``tm_port_fifo``
+     - port
+     - core to transmit crossing in beats of 256 bits
+   * - ``tm_framer``
+     - port
+     - header, payload and CRC-32, last cell trimmed to its length
+   * - ``tm_lane_tx``
+     - port
+     - four lanes with frame marker and parity, forwarded lane clocks
+   * - ``tm_credit_rx``
+     - port
+     - receive lane, credit messages into the core domain, limits and frames
+       taken per destination
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
+only through the wrappers ``tm_link_sram``, ``tm_queue_regfile``,
+``tm_clock_gate``, ``tm_sync`` and ``tm_reset_sync``. All sizes that both levels
+must agree on are in the package ``tm_pkg``, and ``tm_port`` is instantiated
+without parameter overrides.
+
+Segmenter
+=========
+
+The segmenter takes two NP beats per full cell and hands the buffer manager one
+cell at a time with its queue, byte count (1 to 64), start and end of packet.
+A packet of L bytes makes ceil(L / 64) cells, and its last cell holds the
+remaining bytes. The queue id is sampled on the first beat.
+
+At the first beat of a packet the segmenter compares the free cells with 150,
+the cell count of the longest packet. Below that the whole packet is accepted
+from the NP and discarded, and counted as dropped. An admitted packet therefore
+always finds cells for all of its data.
+
+After a core reset the segmenter holds ``np_tready`` low until the link RAM is
+initialized. It then discards beats up to and including the first one with
+``np_tlast``, because it cannot tell whether the NP is in the middle of a
+packet that the reset cut. That is either the tail of the cut packet or, if
+the NP was between packets, one whole packet. Either way it is counted as one
+dropped packet.
+
+Buffer manager
+==============
+
+Link entries and sentinels
+--------------------------
+
+The eight ``fakeram7_2048x39`` macros hold one link entry per cell. Macro m
+holds banks m and m + 8, and the entry of bank b and row r sits in macro b[2:0]
+at word {b[3], r}.
+
+Each queue keeps a sentinel cell at its head. The head table points at the
+last cell already sent, and that cell's entry describes the next cell to send.
+Because an entry describes its successor, an enqueue writes one complete entry
+(at the old tail) and a dequeue reads one (at the sentinel). A read that finds
+valid low means the queue is empty. Each queue holds one sentinel, so 256 cells
+are always in use.
+
+.. list-table:: Link entry, 39 bits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [13:0]
+     - next cell
+   * - [20:14]
+     - byte count of the next cell, 1 to 64
+   * - [21]
+     - start of packet of the next cell
+   * - [22]
+     - end of packet of the next cell
+   * - [23]
+     - valid
+   * - [24]
+     - even parity over bits [23:0]
+   * - [38:25]
+     - zero
+
+Parity is checked on each dequeue read and a mismatch is counted in
+PARITY_ERRORS. The entry is used as read, since a broken next pointer cannot be
+repaired locally.
+
+The two ``fakeregfile_64x64`` macros are the head table (H) and the tail table
+(T), four queues of 16 bits per row. Queue q sits in row q[7:2] at bits
+16 x q[1:0] + 15 down to 16 x q[1:0], with the cell pointer in the low 14 bits,
+and is written with the bit mask. Enqueue uses only T and dequeue only H, so
+each table sees at most one read and one write per cycle.
+
+Link RAM accesses per cycle
+---------------------------
+
+At full rate the link RAM sees four accesses per cycle on eight single-port
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - access
+     - address
+     - timing
+   * - dequeue read of the sentinel
+     - fixed by the queue
+     - must go in its cycle (D3)
+   * - enqueue write of the old tail
+     - fixed by the queue
+     - one-entry write buffer, bypassed to reads of the same word
+   * - free push
+     - freed sentinel
+     - deferred into an idle macro slot
+   * - free pop
+     - bank chosen by the bank scheduler
+     - next pointer prefetched per bank
+
+Each macro serves one access per cycle, in this order: the dequeue read, the
+write buffer, the enqueue write, a free push and a free-pointer prefetch.
+An enqueue write that finds its macro taken goes into the write buffer, and a
+dequeue read of the same word in a later cycle returns the buffered entry. If
+the buffer is still full, the enqueue stalls with the tail it has already
+resolved, and the buffer manager takes no new cell until it completes.
+
+Enqueue has two stages. E0 reads T for the cell's queue, and E1 writes the old
+tail's link entry (next cell, byte count, start, end, valid 1) and the new tail
+into T. A one-entry register holds the last T write, and E1 takes the tail from
+it when the queue matches, because T returns old data when one queue is
+enqueued in consecutive cycles.
+
+Free lists
+----------
+
+Free cells form sixteen LIFO lists, one per bank, threaded through the link
+RAM. Their heads, prefetched next pointers and counts are in flops, and
+FREE_CELLS is the sum of the counts. A pop takes the head, moves the
+prefetched pointer up, and reads the new head's entry to prefetch the next one.
+A bank is not popped while its prefetch is pending, so one bank pops at most
+every third cycle, and the bank scheduler spreads writes over the sixteen banks.
+A freed sentinel waits in a one-entry push slot of its bank until its entry
+write (valid low, the old head as next cell) finds an idle macro slot. No
+prefetch read of that bank is issued while the slot is full. A popped cell
+therefore arrives at the tail of its queue with valid low.
+
+A sentinel is pushed only when the read of its successor is issued to the MC,
+or when its successor leaves the ready queue as a drop entry. A read or drop
+entry waits while the push slot of its sentinel's bank is full. The sentinel's
+own read came earlier, because a port issues its reads in order, and the MC
+performs accesses to one address in issue order. A cell is therefore not
+rewritten before its read has been issued.
+
+After a core reset the buffer manager writes all link entries with valid low,
+threads the free lists and sets H and T of each queue to its initial sentinel.
+All eight macros are written in parallel, 2,048 words each, which takes about
+2,100 cycles. STATUS.init_done is set at the end.
+
+Dequeue pipeline
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - D0
+     - each port scheduler proposes one queue and an arbiter picks one port
+   * - D1
+     - read H for the queue
+   * - D2
+     - sentinel address from H or the bypass registers, registered at the
+       macros
+   * - D3
+     - link RAM read of the sentinel
+   * - D4
+     - bank select, parity check, head update, and the cell with the sentinel
+       it replaces goes to its port's ready queue
+
+The link loop runs from the macro read in D3 through bank select and head
+update in D4 back to the macro address in D2 of a later pick. It is two cycles
+long, so one queue dequeues at most every other cycle, and D0 never picks the
+queue that it picked in the previous cycle.
+
+H is read in D1 with its data in D2, and written from a register in the cycle
+after D4. A queue picked again two, three or four cycles later would therefore
+read a stale head. D2 compares its queue with the head that D4 produces in
+the same cycle, then with the two registered head writes of the next two
+cycles, newest first, and the first match replaces the value read from H.
+Only real head updates enter these registers. A pick that found the queue
+empty, or a cancelled skip pick, writes nothing. H and T return the old data
+on a read during a write of the same row, and the project's models of the
+macros behave that way.
+
+A pick that finds valid low at D4 produces no cell and releases its credit
+reservation at once. This happens when an enqueue and a dequeue of one queue
+meet and the link write comes after the link read. The cell stays in the queue
+and is found by a later pick.
+
+Ready queues and read issue
+---------------------------
+
+Each port has a ready queue of at most four entries. A port is not picked while
+its ready queue plus its cells in D1 to D4 would exceed four. In each cycle the
+bank scheduler issues at most one MC read. It picks among the four ready-queue
+heads, in round robin, one whose bank is idle, whose port has FIFO space for
+the cell's beats and whose port had no read in the previous cycle. A port link
+carries a cell in two cycles, so reads for one port in consecutive cycles would
+overrun it. Cells of one queue stay in order because a queue belongs to one
+port and each ready queue is in order.
+
+In the same cycle the bank scheduler picks the bank for the segmenter's write
+among idle banks with free cells, never the read's bank. A bank accessed in
+cycle t is accessed again in cycle t + tRC at the earliest, by a read or a
+write. tRC comes from CONTROL.trc.
+
+Drop entries (from a port flush or a skip pick) issue no read. They leave the
+ready queue in order and push their replaced sentinels.
+
+Dequeue scheduler
+=================
+
+Each port has a scheduler over its 64 queues. A queue is a candidate while it
+holds cells, its port's bit in CONTROL.port_enable is 1, its port is in the UP
+flush state and its destination is eligible. Strict priority runs by class
+(class 3 highest), then round robin over the sixteen destinations within the
+class. A round-robin arbiter picks one port per cycle among those with a
+candidate, and the queue picked in the previous cycle is excluded.
+
+Credits
+-------
+
+Credits are cumulative. For each destination the fabric sends a credit limit,
+the number of frames it has room for since the session began, modulo 4,096,
+and repeats it at least every microsecond. The port counts the frames taken
+for each destination in the session. The credit is limit minus taken, modulo
+4,096, and read as 0 when it is 2,048 or more. A lost or repeated message
+therefore loses nothing. The port exports a two-bit level per destination (the
+credit saturated at 3).
+
+The scheduler reserves a credit at each pick. For each destination it counts
+picks in flight, and a destination is eligible only while its level exceeds
+that count. At D4 a cell passed to the port sends ``credit_take`` with its
+destination, and the reservation is released after a fixed delay that covers
+the take's way into the port and back out as a new level. A pick that found
+the queue empty, or was cancelled, releases its reservation at once.
+
+FIFO space
+----------
+
+FIFO space is counted at the top in beats, one counter per port, starting at
+2 x FIFO_DEPTH. A read issue subtracts the cell's beats (one for 32 bytes or
+less, else two), and each ``link_free`` pulse adds one. ``link_ready`` is not
+used for flow control.
+
+Read path
+=========
+
+Read data is registered within 100 um of its pins in the north band, again in
+the central column, and then in each port's link register. The link register
+sends beat 0 and holds beat 1 for the next cycle. Responses are routed by the
+port field of their tag. A response for a port that is not in the UP flush
+state, or a beat offered while ``link_ready`` is low, is discarded and the cell
+is counted in CELLS_DISCARDED_P. An assertion checks that two reads for one
+port never come in consecutive cycles.
+
+Port partition
+==============
+
+A cell arrives as one or two 256-bit beats with a 16-bit tag. ``tm_port_fifo``
+stores beats with their tags, clock-gated by slot, with Gray pointers between
+the core and transmit domains. ``tm_framer`` works in lane cycles of 8 bytes.
+It sends the header ahead of the payload, computes the CRC over the header and
+the real payload bytes, and ends the frame at the next lane-cycle boundary. It
+frees each beat slot as soon as its bytes have been read, and the freed slots
+return to the top as ``link_free`` pulses. It also sends the count frames and,
+during link initialization, the init frames.
+
+``tm_lane_tx`` registers each lane's 16 data bits, frame marker and parity next
+to the lane's pins and forwards the lane clock (see Lane clocks).
+
+``tm_credit_rx`` parses credit messages in the receive domain and passes them
+into the core domain through an asynchronous FIFO of at least four entries. A
+message takes four receive cycles at least (3.2 ns), so the core side keeps
+up. In the core domain it holds the limit and the frames taken for each
+destination and the levels. The link controller is also in the partition's
+core domain.
+
+Link controller
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - behaviour
+   * - DOWN
+     - Entered on the port's core reset and whenever its transmit side is in
+       reset. The lanes are idle. Left for LEARN when the transmit side is out
+       of reset and ``cfg_link_enable`` has been low since DOWN was entered and
+       is now high.
+   * - LEARN
+     - Waits for any well-formed credit message and takes its session plus 1
+       (modulo 16) as the new session S. The lanes are idle.
+   * - INIT
+     - The port sends init frames with S. A message with session S clears the
+       limits and frames taken of every destination, is applied, and moves the
+       link to UP.
+   * - UP
+     - ``stat_link_up`` is 1. Data and count frames are sent. Messages with
+       session S update the limit of their destination, all others are
+       ignored.
+
+Session numbers keep a limit of an earlier session from being read as a fresh
+grant after a restart. The session and an init request cross into the transmit
+domain through synchronizers, and S is held while the request is high.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - macro
+     - count
+     - use
+   * - ``fakeram7_2048x39``
+     - 8
+     - link RAM, wrapped as one ``tm_link_sram`` (instances ``u_bank0`` to
+       ``u_bank7``), single port, read data registered in the macro
+   * - ``fakeregfile_64x64``
+     - 2
+     - head table ``u_head`` and tail table ``u_tail`` in ``tm_queue_regfile``,
+       one read and one masked write port, both clocked by ``core_clk``
+
+The simulation models of both macros are written by us (in ``macros/``).
+They have the pins of the kit's LEF views, a plain write and registered read
+data. The kit's behavioural model of the RAM ORs new data into the old word,
+and its model of the register file has the ports of a single-port memory, so
+neither is used. A register-file read during a write of the same row returns
+the old data.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 15 20 30
+
+   * - clock
+     - period
+     - setup uncertainty
+     - source
+     - domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 30 ps
+     - chip PLL
+     - top and the core side of each port
+   * - ``fab_tx_clk_P``
+     - 0.8 ns
+     - 25 ps
+     - fabric-interface PLL, one per port
+     - port P transmit
+   * - ``fab_rx_clk_P``
+     - 0.8 ns
+     - 25 ps
+     - forwarded by the fabric chiplet
+     - port P receive
+   * - ``apb_clk``
+     - 10 ns
+     - 300 ps
+     - system
+     - APB bridge at the top
+   * - ``fab_tx_lane_clk_P[L]``
+     - 0.8 ns
+     - 10 ps
+     - generated from ``fab_tx_clk_P`` on the output pin
+     - forwarded lane clock
+
+The four input clocks are asynchronous to each other, and hold uncertainty is
+10 ps for all of them. Only ``tm_sync`` samples a signal of another domain.
+
+Resets
+------
+
+Each domain has an active-low reset pin (``core_rst_n``, ``apb_rst_n``,
+``fab_tx_rst_n_P``, ``fab_rx_rst_n_P``). Each level that uses a reset passes
+it through its own ``tm_reset_sync``, which asserts at once and releases after
+two clock edges. All other registers that are reset take a synchronous reset
+from the synchronized one, because the ASAP7 scan flop has no asynchronous reset. A
+ready or accept output (``np_tready``, ``apb_pready``, ``link_ready``) is gated
+directly by its domain's synchronized reset, so no transfer is accepted while
+the logic behind it is in reset.
+
+Each asynchronous FIFO (a port's data FIFO from core to transmit, its credit
+FIFO from receive to core, and the APB bridge) is reset on both sides whenever
+either side's domain is in reset. A side's FIFO reset is its own reset or the
+other side's reset seen through a synchronizer, and it is released only after
+the other side has come out of reset and that has been seen through the
+synchronizer. The two pointers therefore never disagree. Without this, a core
+reset that sets the write pointer to 0 while the transmit side holds 5 would
+make the transmit side see entries that were never written and send stale
+frames.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - core
+     - Clears the queues, the free lists, the schedulers, the registers and
+       the statistics, and initializes the link RAM with ``np_tready`` low.
+       The link of each port goes DOWN and its data and credit FIFOs are reset on
+       both sides. Responses to reads issued before the reset are discarded.
+       The first NP packet or packet tail after it is discarded.
+   * - APB
+     - Aborts the access in flight. The core side finishes it and the answer
+       is dropped. Register values are kept.
+   * - port P transmit
+     - The lanes of P go idle and its data FIFO is flushed. The link goes DOWN
+       and the top flushes P (see Port flush). Other ports carry on.
+   * - port P receive
+     - Resets the receive parser and the credit FIFO only. Limits and frames
+       taken stay in the core domain, and the link state is kept. After the
+       reset the lane is ignored until ``fab_rx_valid`` has been seen low, and
+       the fabric's next message for each destination brings its limit up to
+       date.
+
+Port flush at the top
+---------------------
+
+The top keeps three states per port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - behaviour
+   * - UP
+     - ``cfg_link_enable`` is 1 and the port is scheduled. A fall of
+       ``stat_link_up`` moves it to FLUSH.
+   * - FLUSH
+     - ``cfg_link_enable`` is 0 and the port is not picked. Its cells in the
+       dequeue pipeline and its ready queue become drop entries, which push
+       their replaced sentinels with no MC read. Its read responses are
+       discarded and counted. When the pipeline and the ready queue hold none
+       of its cells and no read of it is outstanding, its FIFO space counter is
+       set to 2 x FIFO_DEPTH and the state moves to READY.
+   * - READY
+     - ``cfg_link_enable`` is 1 and the port is not picked. A rise of
+       ``stat_link_up`` moves it to UP.
+
+After a core reset all ports start in FLUSH until the link RAM is
+initialized. Because the link controller waits for ``cfg_link_enable`` low and
+then high, a link comes up only after the top has flushed its port.
+
+Partial packets
+---------------
+
+A link restart cuts the packets that were being sent. The fabric drops its
+partial packets on the init frame, and the top makes each queue of the port
+restart at a packet boundary. It keeps two bits per queue, open and skip.
+
+* A cell passed to the port at D4 sets open to the inverse of its end of
+  packet.
+* When the port's link goes down, each queue of the port ORs open into skip
+  and clears open. A skip that is still pending from an earlier restart is
+  kept (see Model-check results). A cell dropped at D4 while the port is down
+  sets skip to the inverse of its end of packet.
+* While skip is set and the port is UP, the queue can be picked without credit
+  or FIFO space and without a reservation (a skip pick). At D4 the cell is
+  dropped (the head advances and a drop entry enters the ready queue), and
+  skip is cleared when the cell ends its packet. A skip pick that finds skip
+  already cleared by an earlier D4 is cancelled with no head update.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift`` all clocks run at 100 MHz,
+each from its pin, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` makes
+the reset synchronizers pass their reset pins through and opens the clock
+gates. Port timing in ``shift`` is 3 ns in and out.
+
+Floorplan
+=========
+
+The figures below are a first estimate, to be fixed from the first synthesis.
+The die is about 290 um wide and 300 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - place
+   * - port partitions
+     - four, R0, about 60 x 87 um each, abutting the south edge with 10 um
+       channels between them (4 x 60 + 3 x 10 = 270 um), ``u_port0`` in the
+       west
+   * - distribution band
+     - about 20 um above the partitions, with the link registers and the
+       per-port scheduler logic
+   * - link macros
+     - one row of eight (20.3 x 166.6 um each) in four facing pairs whose pin
+       edges share a channel, with a 40 um central column for the dequeue
+       pipeline, H, T, the free lists and the bank scheduler
+   * - north band
+     - MC read capture and write output registers, segmenter in the north-west
+       corner
+   * - APB
+     - north-east corner
+
+Pins follow the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - side
+     - pins
+   * - north
+     - MC write ports on the west half, MC read data in the middle,
+       ``core_clk`` in the middle
+   * - west
+     - NP stream, upper part
+   * - east
+     - APB, scan, ``test_mode``, ``core_rst_n`` and the fabric resets, upper
+       part
+   * - south
+     - fabric lanes, lane clocks, receive lanes and fabric clocks, at each
+       partition's pins
+
+Partitions route on M1 to M6 at 58% utilization, the top on M1 to M7, and M8
+and M9 carry power. The top is fed from a 50 um bump grid on M9, which the IR
+check takes as its sources. The read data crosses about 200 um from the north
+edge to the partitions after 650 ps of its period are spent outside, which is
+why it is registered twice on the way.
+
+The fabric pins of the top meet the partitions' pins directly, and each is
+buffered inside the partition. The sign-off port-buffer rule reads a partition
+as a black box, so at the top it cannot see those buffers. That item stays
+listed, with the partition's port-buffer check standing in for it.
+
+Clock budget
+------------
+
+The core clock enters in the middle of the north edge and must reach all
+registers with at most 600 ps of insertion delay and 100 ps of skew. Each level
+is timed on its own registers, so we split the budget by level at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - insertion
+     - skew
+   * - pin to a partition's clock pin
+     - 330 ps
+     - 50 ps
+   * - inside the partition
+     - 250 ps
+     - 50 ps
+   * - flat, across both levels
+     - 600 ps
+     - 100 ps
+
+The top's own registers are balanced to the partitions' sinks. The flat-timing
+script checks the whole. ``fab_tx_clk`` enters at the partition's pins and is
+held to 350 ps of insertion and 80 ps of skew. ``fab_rx_clk`` has at most
+150 ps of insertion.
+
+Lane clocks
+-----------
+
+Each lane's data must leave within 25 ps of its forwarded clock at the pins,
+at SS and FF. The lane clock leaves through the ``fab_tx_clk`` tree and a delay
+element that tracks a flop's clock-to-output delay, placed beside the lane's
+flops so that clock and data share the last tree buffer. The unshared part of
+either path must stay near 90 ps. 5% OCV on each side costs 2 x 5% x 90 =
+9 ps, 10 ps are kept as margin, and the rest (6 ps) is left for the rise and
+fall difference of the data. With RVT scan flops and two buffers the unshared
+part would be about 160 ps, and 16 ps of OCV plus the margin already exceed the
+window. So the lane flops and port buffers are LVT, no top-level buffer is added
+on these pins, and the delay element is sized to the mean of the rising and
+falling data delays.
+
+The window is closed at the partition's pins, which are the top's pins. At the
+top the partition's timing view folds each lane's clock tree into its arcs,
+and derating whole arcs would count OCV twice on a path with a common part.
+The flat-timing script is therefore the reference for the window at the top,
+and a script of ours writes the per-lane skew table at SS and FF for the
+fabric team.
+
+Power
+-----
+
+The static IR drop must stay within 3% per rail. The drops of the two levels
+add, so the limit is shared out: 2.0% at the top and 1.0% inside the partition.
+
+The macros' Liberty views carry made-up power figures. The flow gives sign-off
+a run-time copy of each view without its power groups, and counts each
+``fakeram7_2048x39`` at 6 mW and each ``fakeregfile_64x64`` at 1.5 mW, which is
+8 x 6 + 2 x 1.5 = 51 mW in all.
+
+SLVT cells make up at most 35% of the instances at each level.
+
+Model-check results
+===================
+
+This section comes from the Murphi models in ``model/``, which ``make model``
+runs. The pipeline model (``model/pipeline.m``) steps the buffer manager one
+core cycle at a time with H, T, the link RAM, the write buffer, the free lists
+with their push slots and prefetch, the ready queue, read issue, the port flush
+and the open and skip bits. It checks that each cell is on exactly one list,
+that cells leave in order and once, that a cell passed after a restart starts
+a packet, and that all cells drain. The credit protocol (messages, counters,
+sessions and a reset of each side) is checked by ``model/credit.m``, and its
+results are recorded with that model. State counts and run times are recorded
+with the models.
+
+.. list-table:: Findings of the pipeline model
+   :header-rows: 1
+   :widths: 45 55
+
+   * - finding
+     - decision
+   * - A skip still pending from one restart was lost when the link went down
+       again before the queue was picked, and the rest of the packet then
+       went out without its start.
+     - At link down skip becomes skip OR open (the earlier rule copied open
+       into skip).
+   * - Without the third head bypass source (the head write two cycles after
+       D4) a cell is sent twice or out of order.
+     - D2 compares with all three sources, newest first.
+   * - Without the T bypass the queue lists are corrupted when one queue is
+       enqueued in consecutive cycles.
+     - E1 takes the tail from the last T write when the queue matches.
+   * - The write-buffer bypass is not needed for correctness. A dequeue read
+       that misses a buffered write sees the queue empty, and a later pick
+       finds the cell.
+     - The bypass is kept. It may be removed if D4 timing needs it, at the
+       cost of a wasted pick.
+   * - A read or drop entry could push a sentinel into a bank whose push slot
+       was still full.
+     - Read issue waits while the push slot of the sentinel's bank is full.
+       The slots drain once the dequeue reads stop, so this cannot deadlock.
+
+Writing the model also fixed these points, which the RTL keeps: H is written
+from a register in the cycle after D4, only real head updates enter the
+bypass, a stalled E1 keeps the tail it has resolved and writes T only when it
+completes, a push that lands in the cycle its bank's prefetch data returns
+wins over the prefetched value, and a port in READY gets no picks until its
+link is up.
+
+The pipeline model leaves out the following, to stay within five minutes:
+
+* One port holds both queues, and the ready-queue limit is 3 instead of 4.
+* It runs with four cells. The six-cell size ran past five minutes.
+* Read issue is a free input, so any timing of bank idle, FIFO space and the
+  rule against consecutive reads is explored, and the space counter itself is
+  not modelled. Outstanding reads at the end of a flush are not modelled,
+  because they do not touch the link RAM.
+* A queue is picked only while it holds a cell not yet past D4.
+* Credits, byte counts, parity, MC data, admission, the core reset and the
+  link RAM initialization are left out.
