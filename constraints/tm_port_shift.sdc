@@ -1,0 +1,60 @@
+# Port partition, scan shift mode (times in ps, loads in fF)
+
+# Clocks, each from its own pin at 100 MHz
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_tx_clk -period 10000 [get_ports fab_tx_clk]
+create_clock -name fab_rx_clk -period 10000 [get_ports fab_rx_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 25 [get_clocks {fab_tx_clk fab_rx_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_tx_clk fab_rx_clk}]
+
+# Forwarded lane clocks
+foreach lane {0 1 2 3} {
+    create_generated_clock -name fab_tx_lane_clk_$lane -source [get_ports fab_tx_clk] -divide_by 1 \
+        [get_ports "fab_tx_lane_clk\[$lane\]"]
+}
+set_clock_uncertainty 10 [get_clocks fab_tx_lane_clk_*]
+
+# Chains shift through the scan multiplexers
+set_case_analysis 1 [get_ports scan_en]
+# Reset pins bypass their synchronizers and clock gates stay open
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] tm_port_common.sdc]
+
+# Core side and the core chain
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_rst_n link_valid link_data* link_last link_tag* credit_take credit_take_dest* \
+    cfg_link_enable scan_in[0]}]
+set core_outputs [get_ports {link_ready link_free credit_level* stat_* scan_out[0]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# Transmit lanes and the transmit chain
+set transmit [at_mean_arrival fab_tx_clk]
+set transmit_inputs [get_ports {fab_tx_rst_n scan_in[1]}]
+set transmit_outputs [get_ports {fab_tx_data* fab_tx_frame* fab_tx_parity* scan_out[1]}]
+set_input_delay {*}$transmit -max 3000 $transmit_inputs
+set_input_delay {*}$transmit -min 0 $transmit_inputs
+set_output_delay {*}$transmit -max 3000 $transmit_outputs
+set_output_delay {*}$transmit -min 0 $transmit_outputs
+
+# Receive lane and the receive chain
+set receive [at_mean_arrival fab_rx_clk]
+set receive_inputs [get_ports {fab_rx_rst_n fab_rx_data* fab_rx_valid scan_in[2]}]
+set_input_delay {*}$receive -max 3000 $receive_inputs
+set_input_delay {*}$receive -min 0 $receive_inputs
+set_output_delay {*}$receive -max 3000 [get_ports {scan_out[2]}]
+set_output_delay {*}$receive -min 0 [get_ports {scan_out[2]}]
+
+# Clock domain crossings
+# Shift mode keeps the functional crossings, which stay asynchronous, so they are bounded by one period.
+foreach {launch capture} {core_clk fab_tx_clk fab_tx_clk core_clk core_clk fab_rx_clk fab_rx_clk core_clk} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+}
+# Asynchronous clocks have no hold relation
+foreach {launch capture} {core_clk fab_tx_clk fab_tx_clk core_clk core_clk fab_rx_clk fab_rx_clk core_clk} {
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
