@@ -29,6 +29,13 @@ lef = "build/tm_port/views/tm_port.lef"
 gds = "build/tm_port/final/tm_port.gds"
 lib = { slow = "build/tm_port/views/tm_port_slow.lib", fast = "build/tm_port/views/tm_port_fast.lib", typical = "build/tm_port/views/tm_port_typical.lib" }
 
+# Scan pins are static in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
