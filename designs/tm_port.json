@@ -11,6 +11,7 @@
     "rtl/tm_port_message_fifo.sv",
     "rtl/tm_framer.sv",
     "rtl/tm_lane_tx.sv",
+    "rtl/tm_link_control.sv",
     "rtl/tm_credit_rx.sv",
     "rtl/tm_port.sv"
   ],
