@@ -2,7 +2,7 @@
 package tm_pkg;
 
   // Port FIFO depth in cells, the sizing parameter (4 to 7)
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 7;
   localparam int FIFO_BEATS = 2 * FIFO_DEPTH;
 
   localparam int NUM_PORTS = 4;
