@@ -6,7 +6,10 @@ The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand, and each finding came with a case that
 fails. R1 to R12 are from that reading. S1 to S6 are from a second reading of
 the plan, which looked at link restarts, resets of one side and lost frames.
-The fixes of S1 to S6 are in the plan and the interface document.
+P1 and C1 to C4 are the counterexamples that the Murphi models of the pipeline
+and the credit protocol found. The fixes of S1 to S6, P1 and C1 to C4 are in
+the plan and the interface document. For each of these fixes ``make model``
+also runs a mutant of the model without it, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +93,7 @@ The fixes of S1 to S6 are in the plan and the interface document.
        63,000 instances would pass.
      - medium
      - None. The limits are ceilings, because synthesis settings alone move
-       the count by half. The first synthesis count sets FIFO_DEPTH, and
+       the count by half. The first synthesis count set FIFO_DEPTH to 7, and
        utilization is checked by script.
      - first synthesis in the run table, ``scripts/check_floorplan.py``
    * - R10
@@ -157,3 +160,49 @@ The fixes of S1 to S6 are in the plan and the interface document.
      - The segmenter discards beats up to and including the first
        ``np_tlast`` after a reset.
      - test=reset_core
+   * - P1
+     - A packet's first cell is picked, the link drops before D5 and the cell
+       is dropped, which sets skip. The link comes up and drops again before
+       the queue is picked. Copying open into skip clears skip, and after the
+       next restart the rest of the packet goes out without its start.
+     - high
+     - At link down skip becomes skip OR open, and open is cleared.
+     - ``make model`` (``mutant_skip_overwritten``), test=reset_tx
+   * - C1
+     - The fabric resets while the link is up. Its messages now carry
+       session 0 and are ignored, the frames taken before the reset never come
+       back, and the destination stays without credit.
+     - high
+     - In UP a well-formed message of another session takes the link down.
+       The cells in the port's FIFO are discarded and the top flushes the
+       port, as on a transmit reset.
+     - ``make model`` (``mutant_foreign_session``), test=reset_rx (fabric
+       reset under traffic)
+   * - C2
+     - The fabric is in session 15, so the port takes session 0. The fabric
+       then resets and sends session 0 with fresh counts, which the port
+       accepts. Its limit falls below the frames taken, and a reserved frame
+       goes out without credit.
+     - high
+     - A learned session is never 0, so 15 is followed by 1.
+     - ``make model`` (``mutant_session_zero``), test=reset_tx (sessions wrap
+       from 15 to 1)
+   * - C3
+     - The port resets with an init frame and a data frame of session 1 on the
+       lanes. The fabric resets, the port learns session 0 and takes 1 again,
+       and the stale frames are counted in the new session. The port is granted
+       one frame more than the fabric's room.
+     - high
+     - LEARN ignores messages for a quiet time and learns from a later one.
+       The fabric must reflect a frame in its messages within a latency bound
+       that the quiet time covers.
+     - ``make model`` (``mutant_no_quiet_time``), test=reset_rx (fabric reset
+       with frames on the lanes)
+   * - C4
+     - The fabric's buffer still holds frames when an init frame arrives. A
+       limit of received frames plus the buffer size grants the held slots
+       again, and the next frames overflow the buffer.
+     - high
+     - The fabric's limit is the frames received plus its free slots.
+     - ``make model`` (``mutant_room_ignores_held``), test=reset_tx (a full
+       fabric buffer at every restart)

@@ -120,12 +120,26 @@ chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each in one clock domain.
    * - 15
      - top, ``apb_clk``
 
+Fabric chiplet
+==============
+
+The fabric side of each port must keep the rules of the interface document
+(Fabric interface, What the fabric must do). Two of them matter most to the
+chiplet's design. Its credit limit for a destination counts only the free
+slots of its buffer, and it must reflect a frame in its credit messages within
+the latency bound given there, because the port's link initialization relies
+on that bound. The fabric may be reset while a link is up. The port sees the
+new session, takes the link down and initializes it again, and packets cut by
+the restart are lost.
+
 APB
 ===
 
 The block decodes ``apb_paddr[11:0]`` and takes a 4 KiB window. The chip's
 APB decoder chooses the base address and drives ``apb_psel``. Reading ID
-(offset 0x000) returns 0x544D0001.
+(offset 0x000) returns 0x544D0001. Accesses during a core reset, and shortly
+after it, complete with ``apb_pslverr``, so software should retry them or wait
+for STATUS.init_done.
 
 Sign-off state
 ==============

@@ -294,7 +294,8 @@ suffix, and a link to the top in the core domain.
      - out
      - 16
      - core
-     - credit messages that updated a limit, wraps
+     - credit messages accepted (the one that set the session in LEARN and
+       each one that set a limit), wraps
    * - ``fab_tx_data``
      - out
      - 64
@@ -447,10 +448,14 @@ emptied.
 
 The port keeps a credit per local destination d, (limit[d] - taken[d]) modulo
 4,096, read as 0 when it is 2,048 or more. ``credit_level[2d+1:2d]`` is that
-credit saturated at 3, and it is meaningful only while ``stat_link_up`` is 1.
-A ``credit_take`` pulse adds one to taken[credit_take_dest], at most one per
-cycle. ``cfg_link_enable``, ``stat_link_up`` and ``stat_session`` connect the
-port's link controller with the top's port flush, as the plan describes.
+credit saturated at 3. It is 0 while the link is not up, following
+``stat_link_up`` two cycles late. A ``credit_take`` pulse adds one to
+taken[credit_take_dest], at most one per cycle, and is ignored from the cycle
+after ``stat_link_up`` falls until the cycle after it rises. A take in cycle c
+shows in ``credit_level`` from cycle c + 2, and the top's credit reservations
+are sized on this delay. ``cfg_link_enable``, ``stat_link_up`` and
+``stat_session`` connect the port's link controller with the top's port flush,
+as the plan describes.
 
 APB registers
 =============
@@ -464,9 +469,14 @@ are 32 bits, start at 0 after a core reset, and wrap.
 An access completes with ``apb_pslverr`` 1, ``apb_prdata`` 0 and no effect if
 its address is not in the table (including addresses that are not a multiple
 of 4), if it writes a read-only register, if it writes CONTROL.trc with a value
-outside 2 to 8, or if the APB side sees the core domain in reset.
+outside 2 to 8, or if the APB side sees the core domain in reset. The APB side
+sees a core reset until up to two APB cycles after ``core_rst_n`` rises, so an
+access whose setup phase starts within that time may still be refused. Writes
+use only bits [11:8] and [3:0] of ``apb_pwdata``.
+
 ``apb_pready`` is low while the APB domain is in reset, and an access started
-then waits until the bridge is out of reset.
+then waits until the bridge is out of reset. An APB reset also resets the core
+side of the bridge, but not the registers.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +585,10 @@ bytes (2 lane cycles).
      - [3:0] session, [7:4] type (1 data, 2 init, 3 count)
    * - 1
      - [3:0] local destination, [5:4] 0, [7:6] class. The port number is
-       not sent, because each fabric lane group belongs to one port. Count
-       frames have class 0, and init frames have 0 in the whole byte.
+       not sent, because each fabric lane group belongs to one port. A cell
+       of destination 0x25 (port 2, local destination 5) and class 1 has
+       0x45 here. Count frames have class 0, and init frames have 0 in the
+       whole byte.
    * - 2
      - data frames: [5:0] byte count minus 1, [6] end of packet, [7] start of
        packet. 0 otherwise.
@@ -648,7 +660,8 @@ Transmit rules
 * At other times the lanes are idle.
 * A data frame is sent only against a credit of its destination.
 * A frame being sent when the port's data FIFO is reset (by a core or transmit
-  reset) is cut short and the lanes go idle. Its CRC does not match.
+  reset, or by a link restart after a fabric reset) is cut short and the lanes
+  go idle. Its CRC does not match.
 
 Credit messages
 ---------------
@@ -679,24 +692,40 @@ room for at the destination since the session began, modulo 4,096.
 Sessions
 --------
 
-Each link initialization starts a new session. The port learns the fabric's
-current session from any well-formed message, adds 1 (modulo 16), and sends
-init frames with the new session. The link comes up on the first message with
-the new session, which sets that destination's limit. Frames taken and limits
-of earlier sessions are cleared then. While the link is up, messages with
-another session are ignored.
+Each link initialization starts a new session. When the port starts to
+initialize its link, after a reset or after the top has flushed it, it ignores
+credit messages for a quiet time of 256 core cycles. It then learns the
+fabric's current session from the next well-formed message, adds 1 and sends
+init frames with the new session. Session 0 is never chosen, so 15 is
+followed by 1, and a message of session 0 always comes from a fabric that has
+just been reset. The link comes up on the first message with the new session,
+which clears the frames taken and the limits of every destination and then
+sets that destination's limit. Messages with other sessions are ignored
+while the link initializes.
+
+While the link is up, a well-formed message with another session means that
+the fabric has restarted. The port then takes the link down and discards the
+cells in its data FIFO, as on a transmit reset, and initializes the link again
+in a new session.
 
 What the fabric must do
 -----------------------
 
 * On an init frame with a good CRC, drop any partially received packet of
   every destination, clear its received counts, adopt the frame's session,
-  and send limits with that session.
+  and send limits with that session. Frames that it still holds keep their
+  buffer slots.
 * Send the limit of each destination at least once a microsecond, in all
-  states,
-  with the session of the last init frame it accepted (0 after a reset of the fabric).
+  states, with the session of the last init frame it accepted (0 after a
+  reset of the fabric).
 * Send as limit the data frames received for the destination plus the free
-  room of its buffer for the destination, modulo 4,096.
+  slots of its buffer for the destination (buffer size less the frames held),
+  modulo 4,096.
+* Take a frame into account within a bounded time. Every credit message whose
+  first byte reaches the block's pins 200 ns or more after the last lane cycle
+  of a frame has left them must already reflect that frame (the session of an
+  accepted init frame, the count of a data frame). The bound covers the wires
+  both ways and the fabric's own pipeline.
 * Check each data frame's CRC, frame marker, parity, trimming and sequence
   number, and discard a frame that fails. A frame marker ends any frame in
   progress.
@@ -738,6 +767,9 @@ Collisions
      - Both apply.
    * - APB access while the core domain is in reset
      - ``apb_pslverr`` 1, ``apb_prdata`` 0, no effect.
+   * - APB access that starts just after ``core_rst_n`` rises
+     - Refused as during the reset, or completed normally once the APB side
+       has seen the reset end (see APB registers).
    * - APB reset during an access
      - The access is dropped with no answer. A write may or may not take
        effect, depending on whether it had reached the core side.
@@ -747,10 +779,12 @@ Collisions
    * - credit message during a receive reset
      - Ignored, and the lane is ignored after the reset until valid is seen
        low. Limits are kept.
-   * - credit message of an earlier session
-     - Ignored while the link initializes or is up. In LEARN its session is
-       learned.
-   * - transmit reset while cells are in flight
+   * - credit message of another session
+     - Ignored while the link is down, in the quiet time and while the link
+       initializes. After the quiet time its session is learned. While the
+       link is up it restarts the link.
+   * - transmit reset, or a fabric reset while the link is up, with cells in
+       flight
      - Cells in the port's FIFO are lost. Cells in the top's pipeline, ready
        queue and MC reads are discarded at the top and counted in
        CELLS_DISCARDED_P. Each queue of the port restarts at a packet boundary

@@ -108,10 +108,36 @@ while N >= loop / d + 1.
   bound 8 slots give 88%.
 * Line rate asks 245 / 4 = 61 Gb/s of each 80 Gb/s port, which is 76%.
 
-FIFO_DEPTH is the sizing parameter of the partition, with a range of 4 to 7.
-It is set to 6 (12 slots, full rate for both mixes at the 28 ns bound) until the
-first synthesis count, and then to the value that brings the partition nearest
-21,000 instances.
+FIFO_DEPTH is the sizing parameter of the partition, with a range of 4 to 7,
+and takes the value that brings the partition nearest the 21,000 instances
+estimated in the requirements. The first synthesis of the partition, with a
+placeholder for the credit receiver, gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - FIFO_DEPTH
+     - beat slots
+     - instances
+   * - 4
+     - 8
+     - 7,387
+   * - 5
+     - 10
+     - 8,345
+   * - 6
+     - 12
+     - 9,072
+   * - 7
+     - 14
+     - 9,849
+
+Every depth is well below the estimate, so FIFO_DEPTH is 7. We neither pad
+the partition nor cut function to bring it nearer. With 14 slots a port runs
+at full rate while the loop stays within (14 - 1) x d, which is 13 x 4 = 52 ns
+for full cells and 13 x 3.47 = 45 ns for the 65-byte mix, well above the
+28 ns bound.
 
 Units
 =====
@@ -266,11 +292,17 @@ dequeue read of the same word in a later cycle returns the buffered entry. If
 the buffer is still full, the enqueue stalls with the tail it has already
 resolved, and the buffer manager takes no new cell until it completes.
 
+The bypass from the write buffer is not needed for correctness. Until its link
+write lands, a tail's entry has valid low, so a read that misses the buffered
+entry finds the queue empty and a later pick finds the cell. We keep the
+bypass because it saves that wasted pick.
+
 Enqueue has two stages. E0 reads T for the cell's queue, and E1 writes the old
-tail's link entry (next cell, byte count, start, end, valid 1) and the new tail
-into T. A one-entry register holds the last T write, and E1 takes the tail from
-it when the queue matches, because T returns old data when one queue is
-enqueued in consecutive cycles.
+tail's link entry (next cell, byte count, start, end, valid 1). T is written
+with the new tail when E1 completes, so a stalled E1 leaves it unchanged. A
+one-entry register holds the last T write, and E1 takes the tail from it when
+the queue matches, because T returns old data when one queue is enqueued in
+consecutive cycles.
 
 Free lists
 ----------
@@ -317,58 +349,103 @@ Dequeue pipeline
    * - D3
      - link RAM read of the sentinel
    * - D4
-     - bank select, parity check, head update, and the cell with the sentinel
-       it replaces goes to its port's ready queue
+     - bank select, parity check and head update
+   * - D5
+     - pass or drop decision and H write, and the cell with the sentinel it
+       replaces goes to its port's ready queue
 
 The link loop runs from the macro read in D3 through bank select and head
 update in D4 back to the macro address in D2 of a later pick. It is two cycles
 long, so one queue dequeues at most every other cycle, and D0 never picks the
-queue that it picked in the previous cycle.
+queue that it picked in the previous cycle. Whether a cell is passed to its
+port or dropped depends on the port's flush state, and is decided in D5 from
+registered D4 results, away from the link loop.
 
-H is read in D1 with its data in D2, and written from a register in the cycle
-after D4. A queue picked again two, three or four cycles later would therefore
-read a stale head. D2 compares its queue with the head that D4 produces in
-the same cycle, then with the two registered head writes of the next two
-cycles, newest first, and the first match replaces the value read from H.
-Only real head updates enter these registers. A pick that found the queue
-empty, or a cancelled skip pick, writes nothing. H and T return the old data
-on a read during a write of the same row, and the project's models of the
-macros behave that way.
+H is read in D1 with its data in D2, and written from a register in D5. A
+queue picked again two, three or four cycles later would therefore read a
+stale head. D2 compares its queue with the head that D4 produces in the same
+cycle, then with the registered head writes of D5 and D6, newest first, and
+the first match replaces the value read from H. Only real head updates enter
+these registers. A pick that found the queue empty, or a cancelled skip pick,
+writes nothing. H and T return the old data on a read during a write of the
+same row, and the project's models of the macros behave that way.
 
 A pick that finds valid low at D4 produces no cell and releases its credit
 reservation at once. This happens when an enqueue and a dequeue of one queue
 meet and the link write comes after the link read. The cell stays in the queue
 and is found by a later pick.
 
+.. list-table:: Cycles of one cell, picked in cycle y and read in cycle t
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycle
+   * - pick (D0)
+     - y
+   * - bank select and head update (D4)
+     - y + 4
+   * - decision, ready-queue entry and H write (D5)
+     - y + 5
+   * - ``credit_take`` at the port
+     - y + 6
+   * - ``credit_level`` shows the take
+     - y + 8
+   * - reservation released and the scheduler's copy of the level updated
+     - y + 9
+   * - read issue decided
+     - t, at y + 6 or later
+   * - ``mc_rd_valid``
+     - t + 1
+   * - ``mc_rd_resp_valid``
+     - t + 13
+   * - beat 0 on the port's link
+     - t + 16
+
 Ready queues and read issue
 ---------------------------
 
 Each port has a ready queue of at most four entries. A port is not picked while
-its ready queue plus its cells in D1 to D4 would exceed four. In each cycle the
-bank scheduler issues at most one MC read. It picks among the four ready-queue
-heads, in round robin, one whose bank is idle, whose port has FIFO space for
-the cell's beats and whose port had no read in the previous cycle. A port link
-carries a cell in two cycles, so reads for one port in consecutive cycles would
-overrun it. Cells of one queue stay in order because a queue belongs to one
-port and each ready queue is in order.
+its ready queue plus its picks in D1 to D5 would exceed four. In each cycle the
+bank scheduler issues at most one MC read or drop. It takes among the four
+ready-queue heads, in round robin, a drop entry or a read whose bank is idle,
+whose port has FIFO space for the cell's beats and whose port had no read in
+the previous cycle. A port link carries a cell in two cycles, so reads for one
+port in consecutive cycles would overrun it. Cells of one queue stay in order
+because a queue belongs to one port and each ready queue is in order.
 
-In the same cycle the bank scheduler picks the bank for the segmenter's write
-among idle banks with free cells, never the read's bank. A bank accessed in
-cycle t is accessed again in cycle t + tRC at the earliest, by a read or a
-write. tRC comes from CONTROL.trc.
+The bank for the segmenter's write is chosen a cycle ahead. Each cycle the bank
+scheduler registers two candidates among the banks that will be idle and have
+a cell to pop, one found upwards and one downwards from the bank of the last
+write. In the next cycle the write takes the first candidate unless the
+previous cycle's read went to its bank, else the second. If neither can be
+used, no cell is taken in that cycle. A read never goes to the bank of the
+write accepted in the same cycle, so a read and a write never share a bank. A
+bank accessed in cycle t is accessed again in cycle t + tRC at the earliest,
+by a read or a write. tRC comes from CONTROL.trc.
 
 Drop entries (from a port flush or a skip pick) issue no read. They leave the
 ready queue in order and push their replaced sentinels.
 
+The bank scheduler counts the outstanding reads of each port, which the port
+flush waits for. The count stops at zero instead of wrapping, because
+responses to reads issued before a core reset can still arrive after it.
+
 Dequeue scheduler
 =================
 
-Each port has a scheduler over its 64 queues. A queue is a candidate while it
-holds cells, its port's bit in CONTROL.port_enable is 1, its port is in the UP
-flush state and its destination is eligible. Strict priority runs by class
-(class 3 highest), then round robin over the sixteen destinations within the
-class. A round-robin arbiter picks one port per cycle among those with a
-candidate, and the queue picked in the previous cycle is excluded.
+Each port has a scheduler over its 64 queues. A queue is a candidate while its
+pending bit is set, its port's bit in CONTROL.port_enable is 1, its port is in
+the UP flush state and its destination is eligible. Strict priority runs by
+class (class 3 highest), then round robin over the sixteen destinations within
+the class. Each port's proposal is worked out a cycle ahead from registers,
+and a round-robin arbiter picks one port per cycle among those with a
+proposal. The queue picked in the previous cycle is excluded.
+
+The pending bit of a queue is set by each enqueue and cleared by a pick that
+finds the queue empty, unless an enqueue to the queue was seen in that cycle or
+the one before. D0 therefore picks only queues that may hold cells, and
+emptying a queue costs one wasted pick.
 
 Credits
 -------
@@ -381,12 +458,16 @@ for each destination in the session. The credit is limit minus taken, modulo
 therefore loses nothing. The port exports a two-bit level per destination (the
 credit saturated at 3).
 
-The scheduler reserves a credit at each pick. For each destination it counts
-picks in flight, and a destination is eligible only while its level exceeds
-that count. At D4 a cell passed to the port sends ``credit_take`` with its
-destination, and the reservation is released after a fixed delay that covers
-the take's way into the port and back out as a new level. A pick that found
-the queue empty, or was cancelled, releases its reservation at once.
+The scheduler reserves a credit at each pick that is not a skip pick. For each
+destination it counts picks in flight, and a destination is eligible only
+while its level exceeds that count. A cell passed to the port in D5 sends
+``credit_take`` with its destination in the next cycle. The port shows the take
+in ``credit_level`` two cycles after that, and the scheduler registers the
+level once more. The reservation is therefore held in a three-stage delay line
+after D5 and released at the end of the fourth cycle after D4 (K = 4), so the
+lower count and the lower level take effect in the same cycle. A pick whose
+cell is dropped, that found the queue empty or that was cancelled releases its
+reservation at once.
 
 FIFO space
 ----------
@@ -401,11 +482,14 @@ Read path
 
 Read data is registered within 100 um of its pins in the north band, again in
 the central column, and then in each port's link register. The link register
-sends beat 0 and holds beat 1 for the next cycle. Responses are routed by the
-port field of their tag. A response for a port that is not in the UP flush
-state, or a beat offered while ``link_ready`` is low, is discarded and the cell
-is counted in CELLS_DISCARDED_P. An assertion checks that two reads for one
-port never come in consecutive cycles.
+sends beat 0. Beat 1 follows in the next cycle from one register shared by the
+four ports, which holds the column's high half one cycle longer. This works
+because the column carries at most one response per cycle. Responses are
+routed by the port field of their tag. A response for a port that is not in
+the UP flush state, or a beat offered while ``link_ready`` is low, is
+discarded and the cell is counted in CELLS_DISCARDED_P. Beat 1 is sent only if
+beat 0 reached the port. An assertion checks that two reads for one port never
+come in consecutive cycles.
 
 Port partition
 ==============
@@ -423,11 +507,12 @@ during link initialization, the init frames.
 to the lane's pins and forwards the lane clock (see Lane clocks).
 
 ``tm_credit_rx`` parses credit messages in the receive domain and passes them
-into the core domain through an asynchronous FIFO of at least four entries. A
-message takes four receive cycles at least (3.2 ns), so the core side keeps
-up. In the core domain it holds the limit and the frames taken for each
-destination and the levels. The link controller is also in the partition's
-core domain.
+into the core domain through an asynchronous FIFO of four entries. A message
+takes four receive cycles at least (3.2 ns), so the core side keeps up. In the
+core domain it holds the limit and the frames taken for each destination and
+the registered levels, which show a take two cycles later. Its link
+controller, ``tm_link_control``, decides which messages count, and the table
+applies each decision one cycle later.
 
 Link controller
 ---------------
@@ -439,25 +524,45 @@ Link controller
    * - state
      - behaviour
    * - DOWN
-     - Entered on the port's core reset and whenever its transmit side is in
-       reset. The lanes are idle. Left for LEARN when the transmit side is out
-       of reset and ``cfg_link_enable`` has been low since DOWN was entered and
-       is now high.
+     - Entered on the port's core reset, whenever its transmit side is in
+       reset, and from UP on a message of another session. The lanes are idle.
+       Left for LEARN when the transmit side is out of reset and
+       ``cfg_link_enable`` has been low since DOWN was entered and is now high.
    * - LEARN
-     - Waits for any well-formed credit message and takes its session plus 1
-       (modulo 16) as the new session S. The lanes are idle.
+     - Ignores messages for a quiet time after it is entered. The next
+       well-formed message then sets the new session S to its session plus 1,
+       where 15 is followed by 1, never by 0. The lanes are idle.
    * - INIT
      - The port sends init frames with S. A message with session S clears the
        limits and frames taken of every destination, is applied, and moves the
-       link to UP.
+       link to UP. Other messages are ignored.
    * - UP
-     - ``stat_link_up`` is 1. Data and count frames are sent. Messages with
-       session S update the limit of their destination, all others are
-       ignored.
+     - ``stat_link_up`` is 1. Data and count frames are sent. A message with
+       session S updates the limit of its destination. A well-formed message
+       with another session moves the link to DOWN and flushes the data FIFO
+       on both sides, as a transmit reset does.
 
 Session numbers keep a limit of an earlier session from being read as a fresh
 grant after a restart. The session and an init request cross into the transmit
 domain through synchronizers, and S is held while the request is high.
+
+A fabric starts in session 0 after its own reset. Because the port never
+chooses session 0, the first message after a fabric reset always differs from
+S, and in UP that takes the link down. The fabric has forgotten the frames
+taken before its reset and will never return their credit, so the link has to
+start again from zero. The cells still in the port's FIFO were counted as
+taken in the old session and are discarded with it. The top sees
+``stat_link_up`` fall and flushes the port as after a transmit reset.
+
+The quiet time of LEARN keeps frames of an earlier session from being counted
+in the new one. Every entry into DOWN resets the transmit side, so the lanes
+are idle before LEARN is entered, but frames sent earlier may still be on their
+way to the fabric, and messages that do not yet reflect them may be on their
+way back. The interface document requires the fabric to reflect a frame in
+every message that reaches the block's pins 200 ns or more after the frame
+left them. The port's own receive path takes at most five receive cycles and
+four core cycles (8 ns) from the pins to the link controller. We use a quiet
+time of 256 core cycles (256 ns), which leaves 256 - 8 - 200 = 48 ns in hand.
 
 Memories
 ========
@@ -529,6 +634,39 @@ Clocks
 The four input clocks are asynchronous to each other, and hold uncertainty is
 10 ps for all of them. Only ``tm_sync`` samples a signal of another domain.
 
+Partition port budgets
+----------------------
+
+The partition is timed alone, so its core-side ports share the 1,000 ps core
+period with the top. The top's link registers and the per-port scheduler logic
+sit in the distribution band next to the partition, and the wire between the
+levels is short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - ports
+     - budget in ``func``
+     - reason
+   * - ``link_valid``, ``link_data``, ``link_last``, ``link_tag``,
+       ``credit_take``, ``credit_take_dest``, ``cfg_link_enable``
+     - arrive within 300 ps of the core clock edge
+     - Launched by registers in the band. 300 ps covers their clock-to-output
+       delay, the short wire and up to 100 ps of flat core skew, and
+       leaves the partition 1,000 - 300 - 30 = 670 ps to its first register.
+   * - ``link_ready``, ``link_free``, ``credit_level``, ``stat_*``
+     - valid 600 ps before the edge
+     - The partition drives them from registers (``link_ready`` and
+       ``stat_link_up`` through one gate), which fits in 1,000 - 600 - 30 =
+       370 ps. The top's first registers on them must sit in the band, with
+       600 ps for the wire and the logic in front of them.
+   * - ``scan_in``, ``scan_out``
+     - 300 ps in the partition, 200 ps at the top's pins
+     - In ``func`` ``scan_en`` is held at 0, ``scan_in`` is static and
+       nothing uses ``scan_out``. The budgets only keep the pins
+       constrained.
+
 Resets
 ------
 
@@ -564,8 +702,9 @@ frames.
        both sides. Responses to reads issued before the reset are discarded.
        The first NP packet or packet tail after it is discarded.
    * - APB
-     - Aborts the access in flight. The core side finishes it and the answer
-       is dropped. Register values are kept.
+     - Aborts the access in flight and resets the core side of the bridge as
+       well, so a write in flight may or may not take effect. Register values
+       are kept.
    * - port P transmit
      - The lanes of P go idle and its data FIFO is flushed. The link goes DOWN
        and the top flushes P (see Port flush). Other ports carry on.
@@ -595,8 +734,9 @@ The top keeps three states per port.
        dequeue pipeline and its ready queue become drop entries, which push
        their replaced sentinels with no MC read. Its read responses are
        discarded and counted. When the pipeline and the ready queue hold none
-       of its cells and no read of it is outstanding, its FIFO space counter is
-       set to 2 x FIFO_DEPTH and the state moves to READY.
+       of its cells, no read of it is outstanding and no take of it is still
+       in the reservation delay line, its FIFO space counter is set to
+       2 x FIFO_DEPTH and the state moves to READY.
    * - READY
      - ``cfg_link_enable`` is 1 and the port is not picked. A rise of
        ``stat_link_up`` moves it to UP.
@@ -612,17 +752,17 @@ A link restart cuts the packets that were being sent. The fabric drops its
 partial packets on the init frame, and the top makes each queue of the port
 restart at a packet boundary. It keeps two bits per queue, open and skip.
 
-* A cell passed to the port at D4 sets open to the inverse of its end of
+* A cell passed to the port in D5 sets open to the inverse of its end of
   packet.
 * When the port's link goes down, each queue of the port ORs open into skip
   and clears open. A skip that is still pending from an earlier restart is
-  kept (see Model-check results). A cell dropped at D4 while the port is down
+  kept (see Model-check results). A cell dropped in D5 while the port is down
   sets skip to the inverse of its end of packet.
 * While skip is set and the port is UP, the queue can be picked without credit
-  or FIFO space and without a reservation (a skip pick). At D4 the cell is
-  dropped (the head advances and a drop entry enters the ready queue), and
-  skip is cleared when the cell ends its packet. A skip pick that finds skip
-  already cleared by an earlier D4 is cancelled with no head update.
+  or FIFO space and without a reservation (a skip pick). The head advances at
+  D4, the cell is dropped in D5 (a drop entry enters the ready queue), and skip
+  is cleared when the cell ends its packet. A skip pick that finds skip already
+  cleared by an earlier pick is cancelled at D4 with no head update.
 
 Modes
 -----
@@ -759,59 +899,146 @@ SLVT cells make up at most 35% of the instances at each level.
 Model-check results
 ===================
 
-This section comes from the Murphi models in ``model/``, which ``make model``
-runs. The pipeline model (``model/pipeline.m``) steps the buffer manager one
-core cycle at a time with H, T, the link RAM, the write buffer, the free lists
-with their push slots and prefetch, the ready queue, read issue, the port flush
-and the open and skip bits. It checks that each cell is on exactly one list,
-that cells leave in order and once, that a cell passed after a restart starts
-a packet, and that all cells drain. The credit protocol (messages, counters,
-sessions and a reset of each side) is checked by ``model/credit.m``, and its
-results are recorded with that model. State counts and run times are recorded
-with the models.
+The buffer manager's pipeline and the credit protocol were checked with two
+Murphi models before their RTL was written (``model/pipeline.m`` and
+``model/credit.m``, run by ``make model``). The pipeline model steps D0 to D5,
+enqueue, H, T, the link RAM, the write buffer, the free lists with their push
+slots and prefetch, the ready queue, read issue, the port flush and the open
+and skip bits once per core cycle. The credit model treats one port and the
+fabric as messages, with corrupted frames, lost messages and a reset of the
+port, its transmit side, its receive side or the fabric at any time. A message
+that a state does not expect is an error.
 
-.. list-table:: Findings of the pipeline model
+The pipeline model checks that every cell is on exactly one list, that no cell
+is reused before its read issues, that cells leave each queue in order and
+once, and that a queue resumes at a packet boundary after a restart. The
+credit model checks that the fabric's buffer never overflows, that no frame is
+taken without credit and that a count frame is never behind the fabric's
+count. A liveness pass of the checker ran at about 4,000 states per second,
+far too slow, so each model instead drives fair inputs from every state and
+checks the end state. All cells must be back on the free lists within 64
+cycles, and the link must be up with the whole room granted to every
+destination.
+
+.. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 22 48 16 14
 
-   * - finding
-     - decision
-   * - A skip still pending from one restart was lost when the link went down
-       again before the queue was picked, and the rest of the packet then
-       went out without its start.
-     - At link down skip becomes skip OR open (the earlier rule copied open
-       into skip).
-   * - Without the third head bypass source (the head write two cycles after
-       D4) a cell is sent twice or out of order.
-     - D2 compares with all three sources, newest first.
-   * - Without the T bypass the queue lists are corrupted when one queue is
-       enqueued in consecutive cycles.
-     - E1 takes the tail from the last T write when the queue matches.
-   * - The write-buffer bypass is not needed for correctness. A dequeue read
-       that misses a buffered write sees the queue empty, and a later pick
-       finds the cell.
-     - The bypass is kept. It may be removed if D4 timing needs it, at the
-       cost of a wasted pick.
-   * - A read or drop entry could push a sentinel into a bank whose push slot
-       was still full.
-     - Read issue waits while the push slot of the sentinel's bank is full.
-       The slots drain once the dequeue reads stop, so this cannot deadlock.
+   * - run
+     - size
+     - states
+     - time
+   * - ``pipeline``
+     - two queues, two banks, six cells, one port, one-cell packets,
+       ready-queue limit 4
+     - 1,118,720
+     - 77 s
+   * - ``pipeline_packets``
+     - as above with four cells, packets of one or two cells
+     - 191,726
+     - 8 s
+   * - ``credit``
+     - two destinations, room of two frames each, counts modulo 8, sessions
+       modulo 4
+     - 7,614,353
+     - 137 s
 
-Writing the model also fixed these points, which the RTL keeps: H is written
-from a register in the cycle after D4, only real head updates enter the
-bypass, a stalled E1 keeps the tail it has resolved and writes T only when it
-completes, a push that lands in the cycle its bank's prefetch data returns
-wins over the prefetched value, and a port in READY gets no picks until its
-link is up.
+Times are on four threads. The whole target, with twelve mutants (copies of a
+model that each break one rule and must fail with a given message) and the
+compilation, took 6 minutes 19 seconds. With a limit of 5 s instead of five
+minutes the target was seen to fail.
 
-The pipeline model leaves out the following, to stay within five minutes:
+Counterexamples
+---------------
 
-* One port holds both queues, and the ready-queue limit is 3 instead of 4.
-* It runs with four cells. The six-cell size ran past five minutes.
-* Read issue is a free input, so any timing of bank idle, FIFO space and the
-  rule against consecutive reads is explored, and the space counter itself is
-  not modelled. Outstanding reads at the end of a flush are not modelled,
-  because they do not touch the link RAM.
-* A queue is picked only while it holds a cell not yet past D4.
-* Credits, byte counts, parity, MC data, admission, the core reset and the
-  link RAM initialization are left out.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - case
+     - failing sequence
+     - fix, now in the specification
+   * - P1
+     - A skip still pending from one restart is lost when the link goes down
+       again before the queue is picked, and the rest of the packet goes out
+       without its start.
+     - At link down skip becomes skip OR open, and open is cleared (Partial
+       packets).
+   * - C1
+     - The fabric resets while the link is up. Its messages of session 0 are
+       ignored, and the frames taken before the reset never come back.
+     - In UP a message of another session takes the link down, and the cells
+       in the port's FIFO are discarded (Link controller).
+   * - C2
+     - The port learns session 15 and takes 0. The fabric then resets, the
+       port takes its fresh limits, and a reserved frame goes without credit.
+     - LEARN never takes session 0 (Link controller).
+   * - C3
+     - Init and data frames of the port's last session are still on the lanes
+       when the fabric resets. The port learns session 0 and takes 1 again,
+       the stale frames are counted in the new session, and the port is
+       granted one frame more than the fabric's room.
+     - LEARN ignores messages for a quiet time and learns only from a later
+       one, and the fabric must answer within a bound (Link controller, and
+       the interface document).
+   * - C4
+     - The fabric's buffer still holds frames when an init frame arrives, and
+       a limit of received frames plus the whole buffer overflows it.
+     - The fabric's limit is the frames received plus its free slots
+       (interface document, What the fabric must do).
+
+Decisions
+---------
+
+Writing the models fixed these points, which the sections above now specify
+and the RTL keeps:
+
+* H is written from a register in D5, and D2 compares with the head writes of
+  D4, D5 and D6, newest first. Only real head updates enter the bypass.
+* T is written when E1 completes, and E1 takes the tail from the last T write
+  when the queue matches. A stalled E1 keeps its resolved tail and no cell is
+  taken meanwhile. The model reaches this stall.
+* Each macro serves the dequeue read, the write buffer, the enqueue write, a
+  deferred free push and a free-pointer prefetch, in that order.
+* A bank pops at most every third cycle because of the prefetch. A push that
+  lands in the cycle its bank's prefetch returns wins.
+* A read or drop waits while the push slot of its sentinel's bank is full. The
+  slots drain once the dequeue reads stop, so this cannot deadlock.
+* The write-buffer bypass is not needed for correctness (a model without it
+  runs clean) but is kept, because it saves a wasted pick.
+* A port in READY gets no picks until its link is up.
+* A reservation lasts until ``credit_level`` shows its take. Count frames
+  report the frames sent, which never exceed the frames taken. Without count
+  frames a corrupted data frame loses its credit for good.
+* Counts modulo 8 are sound in the model, because within a session the port's
+  credit stays between zero and the room and no difference reaches half the
+  modulus. The same argument holds for 4,096 in the design.
+
+What the models leave out
+-------------------------
+
+The pipeline model:
+
+* One port holds both queues. Read issue is a free input, which covers every
+  timing of bank idle, the row cycle, FIFO space, credit and the rule against
+  consecutive reads. Outstanding reads at the end of a flush are not
+  modelled, because they do not touch the link RAM.
+* A queue is picked only while it holds a cell not yet past D4, so an empty
+  pick comes only from several picks in flight.
+* Partial packets are checked only at four cells. At six cells the run passed
+  5.6 million states without finishing within five minutes.
+* Byte counts, parity, the payload, admission, the core reset and the link RAM
+  initialization are left out.
+
+The credit model:
+
+* It has no time. The fabric's repeat period, the reservation delay K and the
+  count-frame period are free, and the quiet time of LEARN is modelled as an
+  empty lane with the messages in flight discarded.
+* Messages are lost but never corrupted into other well-formed messages,
+  because the format has no CRC.
+* The credit lane holds one message in flight and the lanes two frames. Two
+  messages in flight ran past five minutes. A level never reaches its
+  saturation at 3 with a room of two.
+* It has one port, and the transmit side sees the link state without the delay
+  of its synchronizers.
