@@ -196,8 +196,9 @@ also runs a mutant of the model without it, which must fail.
      - LEARN ignores messages for a quiet time and learns from a later one.
        The fabric must reflect a frame in its messages within a latency bound
        that the quiet time covers.
-     - ``make model`` (``mutant_no_quiet_time``), test=reset_rx (fabric reset
-       with frames on the lanes)
+     - ``make model`` (``mutant_no_quiet_time``) only. The testbench's fabric
+       cannot hold stale frames on the lanes across its own reset, so no run
+       replays the sequence.
    * - C4
      - The fabric's buffer still holds frames when an init frame arrives. A
        limit of received frames plus the buffer size grants the held slots

@@ -58,7 +58,8 @@ class FrameTest(unittest.TestCase):
     def test_header_fields(self):
         frame = self.make(33, sequence=0x1234)
         self.assertEqual(frame[0], 0x15)
-        self.assertEqual(frame[1], 0x2A | (2 << 6))
+        # destination 0x2A is port 2, local destination 10
+        self.assertEqual(frame[1], 0x0A | (2 << 6))
         self.assertEqual(frame[2], 32 | 0x40 | 0x80)
         self.assertEqual(frame[4:6], bytes([0x34, 0x12]))
         self.assertEqual(frame[6:12], bytes(6))
@@ -66,7 +67,7 @@ class FrameTest(unittest.TestCase):
     def test_count_frame(self):
         frame = tm_ref.count_frame(2, 0x13, 0xABC)
         self.assertEqual(frame[0], 0x32)
-        self.assertEqual(frame[1], 0x13)
+        self.assertEqual(frame[1], 0x03)
         self.assertEqual(frame[6:8], bytes([0xBC, 0x0A]))
         self.assertEqual(frame[2:6], bytes(4))
 

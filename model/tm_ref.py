@@ -73,7 +73,8 @@ def header(frame_type, session, destination=0, traffic_class=0,
            byte_count=0, sop=False, eop=False, sequence=0, count=0):
     fields = bytearray(HEADER_BYTES)
     fields[0] = (session & 0xF) | (frame_type << 4)
-    fields[1] = (destination & 0x3F) | ((traffic_class & 3) << 6)
+    # Local destination only: each port's lanes go to one fabric port
+    fields[1] = (destination & 0x0F) | ((traffic_class & 3) << 6)
     if frame_type == FRAME_DATA:
         fields[2] = ((byte_count - 1) & 0x3F) | (int(eop) << 6) | (int(sop) << 7)
         fields[4] = sequence & 0xFF

@@ -1,0 +1,1174 @@
+// Self-checking top-level testbench of the traffic manager slice
+module thermal_tm_tb;
+
+  import tm_tb_pkg::*;
+
+  // Clocks
+  real  period_ns = 1.0;
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic fab_tx_clk [NUM_PORTS];
+  logic fab_rx_clk [NUM_PORTS];
+
+  // Resets
+  // They start high and fall at 0.1 ns, so that flops with an asynchronous
+  // reset see an edge even when they start from a random state.
+  logic core_rst_n = 1;
+  logic apb_rst_n = 1;
+  logic fabric_rst_n = 0;
+  logic fab_tx_rst_n [NUM_PORTS];
+  logic fab_rx_rst_n [NUM_PORTS];
+  logic judge = 0;
+
+  // Memory controller
+  logic         mc_wr_valid;
+  logic [13:0]  mc_wr_addr;
+  logic [511:0] mc_wr_data;
+  logic         mc_rd_valid;
+  logic [13:0]  mc_rd_addr;
+  logic [15:0]  mc_rd_tag;
+  logic         mc_rd_resp_valid;
+  logic [15:0]  mc_rd_resp_tag;
+  logic [511:0] mc_rd_resp_data;
+  int           trc_limit = 4;
+  logic         check_reuse = 1;
+
+  // Network processor
+  logic [255:0] np_tdata;
+  logic [31:0]  np_tkeep;
+  logic [7:0]   np_tuser;
+  logic         np_tlast;
+  logic         np_tvalid;
+  logic         np_tready;
+
+  // APB
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  // Fabric lanes
+  logic [63:0]  fab_tx_data [NUM_PORTS];
+  logic [3:0]   fab_tx_frame [NUM_PORTS];
+  logic [3:0]   fab_tx_parity [NUM_PORTS];
+  logic [3:0]   fab_tx_lane_clk [NUM_PORTS];
+  logic [7:0]   fab_rx_data [NUM_PORTS];
+  logic         fab_rx_valid [NUM_PORTS];
+
+  logic [15:0]  scan_out;
+
+  // Run bookkeeping
+  string test_name = "workload";
+  int    expected_session [NUM_PORTS];
+  int    link_restarts [NUM_PORTS];
+
+  thermal_tm dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .fab_tx_clk_0     (fab_tx_clk[0]),
+    .fab_tx_clk_1     (fab_tx_clk[1]),
+    .fab_tx_clk_2     (fab_tx_clk[2]),
+    .fab_tx_clk_3     (fab_tx_clk[3]),
+    .fab_tx_rst_n_0   (fab_tx_rst_n[0]),
+    .fab_tx_rst_n_1   (fab_tx_rst_n[1]),
+    .fab_tx_rst_n_2   (fab_tx_rst_n[2]),
+    .fab_tx_rst_n_3   (fab_tx_rst_n[3]),
+    .fab_rx_clk_0     (fab_rx_clk[0]),
+    .fab_rx_clk_1     (fab_rx_clk[1]),
+    .fab_rx_clk_2     (fab_rx_clk[2]),
+    .fab_rx_clk_3     (fab_rx_clk[3]),
+    .fab_rx_rst_n_0   (fab_rx_rst_n[0]),
+    .fab_rx_rst_n_1   (fab_rx_rst_n[1]),
+    .fab_rx_rst_n_2   (fab_rx_rst_n[2]),
+    .fab_rx_rst_n_3   (fab_rx_rst_n[3]),
+    .mc_wr_valid      (mc_wr_valid),
+    .mc_wr_addr       (mc_wr_addr),
+    .mc_wr_data       (mc_wr_data),
+    .mc_rd_valid      (mc_rd_valid),
+    .mc_rd_addr       (mc_rd_addr),
+    .mc_rd_tag        (mc_rd_tag),
+    .mc_rd_resp_valid (mc_rd_resp_valid),
+    .mc_rd_resp_tag   (mc_rd_resp_tag),
+    .mc_rd_resp_data  (mc_rd_resp_data),
+    .np_tdata         (np_tdata),
+    .np_tkeep         (np_tkeep),
+    .np_tuser         (np_tuser),
+    .np_tlast         (np_tlast),
+    .np_tvalid        (np_tvalid),
+    .np_tready        (np_tready),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .fab_tx_data_0    (fab_tx_data[0]),
+    .fab_tx_data_1    (fab_tx_data[1]),
+    .fab_tx_data_2    (fab_tx_data[2]),
+    .fab_tx_data_3    (fab_tx_data[3]),
+    .fab_tx_frame_0   (fab_tx_frame[0]),
+    .fab_tx_frame_1   (fab_tx_frame[1]),
+    .fab_tx_frame_2   (fab_tx_frame[2]),
+    .fab_tx_frame_3   (fab_tx_frame[3]),
+    .fab_tx_parity_0  (fab_tx_parity[0]),
+    .fab_tx_parity_1  (fab_tx_parity[1]),
+    .fab_tx_parity_2  (fab_tx_parity[2]),
+    .fab_tx_parity_3  (fab_tx_parity[3]),
+    .fab_tx_lane_clk_0(fab_tx_lane_clk[0]),
+    .fab_tx_lane_clk_1(fab_tx_lane_clk[1]),
+    .fab_tx_lane_clk_2(fab_tx_lane_clk[2]),
+    .fab_tx_lane_clk_3(fab_tx_lane_clk[3]),
+    .fab_rx_data_0    (fab_rx_data[0]),
+    .fab_rx_data_1    (fab_rx_data[1]),
+    .fab_rx_data_2    (fab_rx_data[2]),
+    .fab_rx_data_3    (fab_rx_data[3]),
+    .fab_rx_valid_0   (fab_rx_valid[0]),
+    .fab_rx_valid_1   (fab_rx_valid[1]),
+    .fab_rx_valid_2   (fab_rx_valid[2]),
+    .fab_rx_valid_3   (fab_rx_valid[3]),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (16'd0),
+    .scan_out         (scan_out)
+  );
+
+  tm_tb_memory_controller memory (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .judge            (judge),
+    .trc              (trc_limit),
+    .check_reuse      (check_reuse),
+    .mc_wr_valid      (mc_wr_valid),
+    .mc_wr_addr       (mc_wr_addr),
+    .mc_wr_data       (mc_wr_data),
+    .mc_rd_valid      (mc_rd_valid),
+    .mc_rd_addr       (mc_rd_addr),
+    .mc_rd_tag        (mc_rd_tag),
+    .mc_rd_resp_valid (mc_rd_resp_valid),
+    .mc_rd_resp_tag   (mc_rd_resp_tag),
+    .mc_rd_resp_data  (mc_rd_resp_data)
+  );
+
+  tm_tb_np_driver network_processor (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .np_tready  (np_tready),
+    .np_tdata   (np_tdata),
+    .np_tkeep   (np_tkeep),
+    .np_tuser   (np_tuser),
+    .np_tlast   (np_tlast),
+    .np_tvalid  (np_tvalid)
+  );
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : fabric
+    tm_tb_fabric #(
+      .PORT (port)
+    ) model (
+      .fabric_rst_n (fabric_rst_n),
+      .tx_rst_n     (fab_tx_rst_n[port]),
+      .lane_clk     (fab_tx_lane_clk[port]),
+      .lane_data    (fab_tx_data[port]),
+      .lane_frame   (fab_tx_frame[port]),
+      .lane_parity  (fab_tx_parity[port]),
+      .rx_clk       (fab_rx_clk[port]),
+      .rx_data      (fab_rx_data[port]),
+      .rx_valid     (fab_rx_valid[port])
+    );
+  end
+
+  tm_tb_port_checks port_checks (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .judge       (judge),
+    .np_tready   (np_tready),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // Clock generation
+  // Edges are placed on an absolute time grid so that rounding to the time
+  // precision never accumulates. The receive clocks run up to 0.5% slower
+  // than the transmit clocks, so their phases keep sliding.
+  function automatic real period_scale();
+    real scale;
+    if (!$value$plusargs("period_ns=%f", scale)) begin
+      scale = 1.0;
+    end
+    return scale;
+  endfunction
+
+  initial begin
+    real next_edge;
+    period_ns = period_scale();
+    next_edge = 0.5 * period_ns;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += 0.5 * period_ns;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    next_edge = 2.3 * period_scale();
+    forever begin
+      #(next_edge - $realtime);
+      apb_clk = ~apb_clk;
+      next_edge += 5.0 * period_scale();
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : clocks
+    initial begin
+      real next_edge;
+      fab_tx_clk[port] = 0;
+      next_edge = (0.11 + 0.17 * port) * period_scale();
+      forever begin
+        #(next_edge - $realtime);
+        fab_tx_clk[port] = ~fab_tx_clk[port];
+        next_edge += 0.4 * period_scale();
+      end
+    end
+
+    initial begin
+      real next_edge;
+      fab_rx_clk[port] = 0;
+      next_edge = (0.23 + 0.19 * port) * period_scale();
+      forever begin
+        #(next_edge - $realtime);
+        fab_rx_clk[port] = ~fab_rx_clk[port];
+        next_edge += (0.4005 + 0.0005 * port) * period_scale();
+      end
+    end
+
+    initial begin
+      fab_tx_rst_n[port] = 1;
+      fab_rx_rst_n[port] = 1;
+    end
+  end
+
+  // APB master
+  // Requests change on the falling edge and pready is sampled on the rising
+  // edge. An APB reset ends the access at once.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output bit aborted);
+    int waited;
+    waited = 0;
+    aborted = 0;
+    error = 0;
+    read_data = '0;
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge apb_clk);
+    apb_penable = (apb_rst_n === 1);
+    forever begin
+      @(posedge apb_clk);
+      if (apb_rst_n !== 1 || !apb_penable) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        if (!write && $isunknown(apb_prdata)) begin
+          fail($sformatf("APB read of %03x returned unknown bits %08x", address, apb_prdata));
+        end
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %03x never completed", address));
+        aborted = 1;
+        break;
+      end
+    end
+    #(0.1 * period_ns);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_transfer(0, address, '0, data, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("APB read of %03x ended with error %0b, aborted %0b", address, error, aborted));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_transfer(1, address, data, unused, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("APB write of %08x to %03x ended with error %0b, aborted %0b", data, address, error, aborted));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %03x reads %08x, expected %08x under mask %08x", address, data, value, mask));
+    end
+  endtask
+
+  // An access the design must refuse with pslverr and read data 0
+  task automatic apb_refused(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    apb_transfer(write, address, data, read_data, error, aborted);
+    if (aborted || !error || read_data !== 32'd0) begin
+      fail($sformatf("APB %s of %03x: pslverr %0b, read data %08x, aborted %0b, expected a refusal",
+                     write ? "write" : "read", address, error, read_data, aborted));
+    end
+  endtask
+
+  // Traffic
+  function automatic logic [7:0] queue_of(int port, int dest, int class_id);
+    return {port[1:0], dest[3:0], class_id[1:0]};
+  endfunction
+
+  function automatic void send(logic [7:0] queue, int length);
+    np_request_t request;
+    request.queue = queue;
+    request.length = length;
+    request.from_model = 0;
+    request.model_start = 0;
+    np_requests.push_back(request);
+  endfunction
+
+  // The model's mixed packets, rebuilt from the lane words of their frames.
+  // Each port's section starts with its word count, and its frames must be
+  // the port's first data frames after the link comes up.
+  function automatic void send_model_packets();
+    np_request_t packets [NUM_PORTS][$];
+    np_request_t request;
+    int unsigned word;
+    int unsigned last;
+    int unsigned start;
+    int unsigned length;
+    int unsigned bytes;
+    int unsigned offset;
+    logic [63:0] head;
+    bit          more;
+    $readmemh("tests/cases/mixed_frames.hex", model_words);
+    start = 0;
+    length = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if ($isunknown(model_words[port * 4096])) begin
+        fail($sformatf("mixed: no lane words for port %0d in the model's frames", port));
+        return;
+      end
+      word = port * 4096 + 1;
+      last = word + model_words[port * 4096];
+      model_word_next[port] = word;
+      model_word_end[port] = last;
+      while (word < last) begin
+        head = model_words[word];
+        bytes = head[21:16] + 1;
+        if (head[23]) begin
+          start = model_bytes.size();
+          length = 0;
+        end
+        for (int index = 0; index < bytes; index++) begin
+          offset = 12 + index;
+          model_bytes.push_back(model_words[word + offset / 8][8 * (offset % 8) +: 8]);
+        end
+        length += bytes;
+        if (head[22]) begin
+          // Byte 1 holds the local destination, and the section gives the port
+          request.queue = {port[1:0], head[11:8], head[15:14]};
+          request.length = length;
+          request.from_model = 1;
+          request.model_start = start;
+          packets[port].push_back(request);
+        end
+        word += (12 + bytes + 4 + 7) / 8;
+      end
+    end
+    more = 1;
+    for (int index = 0; more; index++) begin
+      more = 0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (index < packets[port].size()) begin
+          np_requests.push_back(packets[port][index]);
+          more = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Packets spread evenly: consecutive packets go to different ports, and
+  // every 256 packets visit every queue once
+  function automatic logic [7:0] spread_queue(int index);
+    return queue_of(index % 4, (index / 4) % 16, (index / 64) % 4);
+  endfunction
+
+  function automatic int pending_total();
+    int total;
+    total = 0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      total += expected[queue].size();
+    end
+    return total;
+  endfunction
+
+  task automatic wait_core_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  function automatic bit np_idle();
+    return !np_busy && np_requests.size() == 0;
+  endfunction
+
+  task automatic wait_np_idle();
+    while (!np_idle()) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Wait until every packet that must arrive has arrived, and those that may
+  // be missing have had 500 ns to show up
+  task automatic wait_drained(real timeout_ns);
+    realtime deadline;
+    realtime start;
+    start = $realtime;
+    deadline = start + timeout_ns;
+    forever begin
+      #(20.0);
+      if (np_idle() && pending_required == 0
+          && (pending_total() == 0
+              || ($realtime - last_delivery_time > 500.0 && $realtime - start > 500.0))) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("traffic not drained after %0.0f ns: %0d packets due, %0d waiting in all",
+                       timeout_ns, pending_required, pending_total()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_links_up(real timeout_ns);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (!(fabric_initialized[0] && fabric_initialized[1] && fabric_initialized[2] && fabric_initialized[3])) begin
+      #(10.0);
+      if ($realtime > deadline) begin
+        fail($sformatf("links not initialized after %0.0f ns: %0b%0b%0b%0b", timeout_ns,
+                       fabric_initialized[3], fabric_initialized[2], fabric_initialized[1], fabric_initialized[0]));
+        break;
+      end
+    end
+  endtask
+
+  // The link RAM takes one pass over its 2048 words after every core reset,
+  // with np_tready low all the while
+  task automatic wait_init_done();
+    int cycles;
+    cycles = 0;
+    while (np_tready !== 1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 6000) begin
+        fail("np_tready still low 6000 cycles after core reset");
+        return;
+      end
+    end
+    if (cycles < 2048) begin
+      fail($sformatf("np_tready high %0d cycles after core reset, before the link RAM can be initialized", cycles));
+    end
+    $display("core reset: np_tready rose %0d cycles after release", cycles);
+  endtask
+
+  // Resets
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_reset();
+    trc_limit = 4;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expected_session[port] = next_session(expected_session[port]);
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic assert_tx_reset(int port);
+    @(negedge fab_tx_clk[port]);
+    fab_tx_rst_n[port] = 0;
+    link_down(port);
+    check_reuse = 0;
+    link_restarts[port]++;
+    expected_session[port] = next_session(expected_session[port]);
+  endtask
+
+  task automatic power_on();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expected_session[port] = next_session(fabric_session_at_reset[port]);
+      link_restarts[port] = 0;
+    end
+    #(0.1);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      fab_tx_rst_n[port] = 0;
+      fab_rx_rst_n[port] = 0;
+    end
+    core_reset();
+    #(30.0 * period_ns);
+    judge = 1;
+    judge_lanes = 1;
+    #(120.0 * period_ns);
+    fabric_rst_n = 1;
+    apb_rst_n = 1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      fab_tx_rst_n[port] = 1;
+      fab_rx_rst_n[port] = 1;
+    end
+    release_core_reset();
+    wait_init_done();
+    wait_links_up(3000.0);
+    #(100.0);
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
+  endtask
+
+  // End of run
+  task automatic report_and_finish();
+    $display("run %s: %0d packets offered, %0d delivered, lost %0d to resets, %0d to admission, %0d to corruption",
+             test_name, packets_offered, packets_delivered, packets_lost_reset, packets_lost_admission,
+             packets_lost_corrupt);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+    end
+    $finish;
+  endtask
+
+  // Registers against the bench's own counts
+  task automatic check_registers();
+    logic [31:0] value;
+    logic [31:0] cells_out;
+    logic [31:0] cells_discarded;
+    int unsigned corrupted;
+
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
+    apb_expect(REG_FREE_CELLS, 32'h0000_7FFF, IDLE_FREE_CELLS);
+    apb_expect(REG_PARITY_ERRORS, 32'hFFFF_FFFF, 32'd0);
+    apb_expect(REG_PACKETS_IN, 32'hFFFF_FFFF, packets_admitted - packets_lost_admission);
+    apb_expect(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, packets_lost_admission + reset_discards);
+
+    corrupted = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      corrupted += frames_corrupted[port];
+      apb_read(REG_CELLS_OUT + 4 * port, cells_out);
+      apb_read(REG_CELLS_DISCARDED + 4 * port, cells_discarded);
+      if (cells_out + cells_discarded != cells_admitted[port] - cells_lost_admission[port]) begin
+        fail($sformatf("port %0d: %0d cells out and %0d discarded, but %0d cells were admitted",
+                       port, cells_out, cells_discarded, cells_admitted[port] - cells_lost_admission[port]));
+      end
+      // A link restart may flush the port's FIFO and cut one frame
+      if (frames_received[port] > cells_out
+          || cells_out - frames_received[port] > (FIFO_BEATS + 1) * link_restarts[port]) begin
+        fail($sformatf("port %0d: %0d cells passed to the port, %0d data frames received",
+                       port, cells_out, frames_received[port]));
+      end
+      if (link_restarts[port] == 0 && cells_discarded != 0) begin
+        fail($sformatf("port %0d: %0d cells discarded without a port reset", port, cells_discarded));
+      end
+      if (lost_by_port[port] > 40 * link_restarts[port]) begin
+        fail($sformatf("port %0d: %0d packets lost to %0d link restarts", port, lost_by_port[port], link_restarts[port]));
+      end
+      apb_read(REG_PORT_STATUS + 4 * port, value);
+      if (value[0] !== 1'b1 || value[3:1] != 0 || value[15:8] != 0 || value[7:4] != expected_session[port]
+          || fabric_session[port] != expected_session[port]) begin
+        fail($sformatf("port %0d: status %08x, fabric session %0d, expected session %0d",
+                       port, value, fabric_session[port], expected_session[port]));
+      end
+      if (value[31:16] == 0) begin
+        fail($sformatf("port %0d: no credit message counted", port));
+      end
+    end
+    if (corrupted != packets_lost_corrupt) begin
+      fail($sformatf("%0d frames dropped as corrupted, %0d packets lost to it", corrupted, packets_lost_corrupt));
+    end
+  endtask
+
+  task automatic finish_run(real timeout_ns);
+    wait_drained(timeout_ns);
+    final_check();
+    check_registers();
+    report_and_finish();
+  endtask
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = 200000.0;
+    forever begin
+      #(100.0);
+      if (failures >= MAX_FAILURES) begin
+        $display("stopping after %0d failures", failures);
+        report_and_finish();
+      end
+      if ($realtime > limit) begin
+        fail("watchdog: the run did not finish");
+        report_and_finish();
+      end
+    end
+  end
+
+  // Runs
+  // Workload: 65-byte packets at the full NP rate over all 256 queues
+  task automatic run_workload();
+    realtime     window_start;
+    realtime     window_end;
+    int unsigned delivered_start;
+    int unsigned delivered_end;
+    real         rate;
+    power_on();
+    for (int index = 0; index < 2400; index++) begin
+      send(spread_queue(index), 65);
+    end
+    #(2000.0);
+    window_start = $realtime;
+    delivered_start = packets_delivered;
+    #(4500.0);
+    window_end = $realtime;
+    delivered_end = packets_delivered;
+    if (np_idle()) begin
+      fail("workload: the NP ran out of packets inside the measuring window");
+    end
+    rate = real'(delivered_end - delivered_start) * 85.0 * 8.0 / (window_end - window_start);
+    $display("FIGURE line_rate_gbps %0.1f", rate);
+    $display("FIGURE steady_start_ns %0.1f", window_start);
+    $display("FIGURE steady_end_ns %0.1f", window_end);
+    if (rate < 200.0) begin
+      fail($sformatf("workload: %0.1f Gb/s of 65-byte packets, below 200", rate));
+    end
+    finish_run(10000.0);
+  endtask
+
+  // The model's mixed packets frame by frame, then mixed lengths on random
+  // queues with long packets spread over the ports
+  task automatic run_mixed();
+    int      lengths [5] = '{1, 32, 33, 64, 65};
+    realtime deadline;
+    power_on();
+
+    // The first packet after reset is dropped by the design
+    send(queue_of(0, 0, 0), 1);
+    send_model_packets();
+    deadline = $realtime + 8000.0;
+    while (model_word_next[0] < model_word_end[0] || model_word_next[1] < model_word_end[1]
+           || model_word_next[2] < model_word_end[2] || model_word_next[3] < model_word_end[3]) begin
+      #(20.0);
+      if ($realtime > deadline) begin
+        fail("mixed: the model's frames did not all arrive");
+        break;
+      end
+    end
+
+    for (int index = 0; index < 300; index++) begin
+      if (index % 50 == 25) begin
+        send(queue_of((index / 50) % 4, $urandom_range(15), $urandom_range(3)), 9600);
+      end
+      send(8'($urandom_range(255)), lengths[$urandom_range(4)]);
+    end
+    finish_run(20000.0);
+  endtask
+
+  // Port 0 limited by its FIFO space while the other ports churn the free lists
+  task automatic run_backpressure();
+    power_on();
+    for (int round = 0; round < 8; round++) begin
+      send(queue_of(0, 2 * round, round % 4), 2000);
+      for (int index = 0; index < 40; index++) begin
+        send(queue_of(1 + index % 3, $urandom_range(15), $urandom_range(3)), $urandom_range(1, 200));
+      end
+    end
+    send(queue_of(0, 3, 1), 9600);
+    send(queue_of(0, 5, 2), 9600);
+    for (int index = 0; index < 300; index++) begin
+      send(queue_of(1 + index % 3, $urandom_range(15), $urandom_range(3)), $urandom_range(1, 130));
+    end
+    finish_run(20000.0);
+  endtask
+
+  // Bursts to one port while the other banks stay idle
+  task automatic run_hot_port();
+    int lengths [4] = '{1, 64, 65, 200};
+    power_on();
+    for (int burst = 0; burst < 5; burst++) begin
+      for (int index = 0; index < 30; index++) begin
+        send(queue_of(0, index % 16, (index / 16 + burst) % 4), lengths[(index + burst) % 4]);
+      end
+      wait_drained(5000.0);
+    end
+    finish_run(10000.0);
+  endtask
+
+  // One queue per port, with four, three, two and one port active, so a
+  // queue comes back after four, three and two cycles
+  task automatic run_single_queue();
+    logic [3:0] phases [4] = '{4'b1111, 4'b0111, 4'b1010, 4'b0100};
+    int         length;
+    power_on();
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int index = 0; index < 120; index++) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (phases[phase][port]) begin
+            case (index % 3)
+              0: length = $urandom_range(1, 32);
+              1: length = $urandom_range(33, 64);
+              default: length = $urandom_range(65, 128);
+            endcase
+            send(queue_of(port, 5 + port, port), length);
+          end
+        end
+      end
+      wait_drained(8000.0);
+    end
+    finish_run(10000.0);
+  endtask
+
+  // Core reset in the middle of a long packet, then between packets
+  task automatic run_reset_core();
+    realtime deadline;
+    power_on();
+    for (int index = 0; index < 200; index++) begin
+      send(spread_queue(index), (index % 7 == 0) ? 300 : 65);
+      if (index == 60) begin
+        send(queue_of(1, 7, 2), 9600);
+      end
+    end
+    deadline = $realtime + 5000.0;
+    while (!(np_length_now == 9600 && np_beat_now > 100)) begin
+      @(posedge core_clk);
+      if ($realtime > deadline) begin
+        fail("reset_core: the long packet never started");
+        break;
+      end
+    end
+
+    // The NP keeps offering the rest of the cut packet
+    assert_core_reset();
+    #(100.0);
+    apb_refused(0, REG_STATUS, '0);
+    apb_refused(1, REG_CONTROL, 32'h0000_0A06);
+    release_core_reset();
+
+    // The APB side may see the core in reset for a few cycles after release
+    fork
+      wait_init_done();
+      begin
+        #(200.0);
+        apb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0000);
+      end
+    join
+    for (int index = 0; index < 150; index++) begin
+      send(spread_queue(index + 7), 33 + index % 64);
+    end
+    wait_links_up(3000.0);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F04);
+
+    // Between packets, so the first whole packet after it is dropped
+    wait_np_idle();
+    wait_core_cycles(20);
+    assert_core_reset();
+    wait_core_cycles(120);
+    release_core_reset();
+    for (int index = 0; index < 150; index++) begin
+      send(spread_queue(index + 3), 1 + index % 130);
+    end
+    wait_init_done();
+    wait_links_up(3000.0);
+    finish_run(20000.0);
+  endtask
+
+  // APB reset in the middle of accesses, with traffic running
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    power_on();
+    for (int index = 0; index < 900; index++) begin
+      send(spread_queue(index * 5), 40 + index % 90);
+    end
+    #(500.0);
+
+    // A write to CONTROL cut by the reset may or may not take effect; trc 5
+    // only makes the bank spacing longer, so the check keeps 4
+    fork
+      begin
+        apb_transfer(1, REG_CONTROL, 32'h0000_0F05, data, error, aborted);
+        if (!aborted) begin
+          $display("reset_apb: the write finished before the reset");
+        end
+      end
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        @(posedge apb_clk);
+        #(2.0);
+        apb_rst_n = 0;
+      end
+    join
+    repeat (12) @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1;
+    apb_read(REG_CONTROL, data);
+    if ((data[3:0] != 4'd4 && data[3:0] != 4'd5) || data[11:8] != 4'hF) begin
+      fail($sformatf("reset_apb: CONTROL reads %08x after a write cut by reset", data));
+    end
+    apb_write(REG_CONTROL, 32'h0000_0F04);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F04);
+
+    // Reset with no access in flight
+    #(300.0);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 0;
+    repeat (12) @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1;
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // Reset in the middle of a read
+    fork
+      apb_transfer(0, REG_FREE_CELLS, '0, data, error, aborted);
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #(3.0);
+        apb_rst_n = 0;
+      end
+    join
+    repeat (12) @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1;
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    finish_run(20000.0);
+  endtask
+
+  // Transmit reset of port 1, three times. The second follows the link's
+  // return at once, inside the same 9,600-byte packet, and destination 3 of
+  // the port holds a full fabric buffer at every restart.
+  task automatic run_reset_tx();
+    int      holds [3] = '{130, 160, 220};
+    realtime deadline;
+
+    // Sessions 15, then 1 after the wrap
+    fabric_session_at_reset[1] = 14;
+    room[1][3] = 2;
+    consume_interval[1][3] = 25;
+    power_on();
+    for (int index = 0; index < 700; index++) begin
+      send(spread_queue(index), (index % 5 == 0) ? 400 : 65);
+      if (index % 4 == 1) begin
+        send(queue_of(1, index % 16, index % 4), 130);
+      end
+      if (index % 100 == 10) begin
+        send(queue_of(1, 6, 1), 9600);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      if (round != 1) begin
+        #(700.0);
+      end
+      // The fabric goes on sending the old session's limits for 300 ns
+      ignore_init_until[1] = $realtime + 300.0;
+      assert_tx_reset(1);
+      repeat (holds[round]) @(negedge fab_tx_clk[1]);
+      fab_tx_rst_n[1] = 1;
+      deadline = $realtime + 3000.0;
+      while (!fabric_initialized[1]) begin
+        #(10.0);
+        if ($realtime > deadline) begin
+          fail("reset_tx: port 1 link not initialized again");
+          break;
+        end
+      end
+    end
+    finish_run(20000.0);
+  endtask
+
+  // Receive reset of port 2 with destination 5 short of credit. Around each
+  // release the fabric sends only four-byte runs whose last three bytes form
+  // a message for destination 5 offering 64 frames too many. The five rounds
+  // end the reset at each of the five cycles of a run and its gap, so in one
+  // of them the port starts listening one byte into a run, whatever the
+  // latency of its reset release, and it must not take those three bytes.
+  task automatic run_reset_rx();
+    int         frames_before;
+    realtime    deadline;
+    logic [7:0] queue;
+    room[2][5] = 1;
+    consume_interval[2][5] = 12;
+    message_fault_dest[2] = 5;
+    power_on();
+    for (int index = 0; index < 160; index++) begin
+      send(queue_of(2, 5, index % 4), 1 + index % 64);
+      queue = spread_queue(index);
+      if (queue[7:2] != {2'd2, 4'd9}) begin
+        send(queue, 65);
+      end
+    end
+    for (int round = 0; round < 5; round++) begin
+      #(300.0);
+      @(negedge fab_rx_clk[2]);
+      fab_rx_rst_n[2] = 0;
+      fault_train[2] = 1;
+      repeat (130) @(negedge fab_rx_clk[2]);
+      do begin
+        @(negedge fab_rx_clk[2]);
+        #(0.05);
+      end while (message_phase[2] != round);
+      fab_rx_rst_n[2] = 1;
+      repeat (40) @(negedge fab_rx_clk[2]);
+      fault_train[2] = 0;
+
+      frames_before = dest_frames[2][5];
+      deadline = $realtime + 1000.0;
+      while (dest_frames[2][5] < frames_before + 3) begin
+        #(10.0);
+        if ($realtime > deadline) begin
+          fail($sformatf("reset_rx: destination 5 of port 2 got no credit after reset %0d", round));
+          break;
+        end
+      end
+    end
+
+    // The fabric of port 2 restarts under traffic. Its messages of session 0
+    // must take the link down, and the link must come back and carry every
+    // later packet.
+    for (int index = 0; index < 100; index++) begin
+      send(queue_of(2, (index % 16 == 9) ? 8 : index % 16, index % 4), 65 + index);
+    end
+    #(200.0);
+    fabric_reset_request[2] = 1;
+    check_reuse = 0;
+    link_restarts[2]++;
+    expected_session[2] = next_session(fabric_session_at_reset[2]);
+    #(10.0);
+    deadline = $realtime + 5000.0;
+    while (!fabric_initialized[2]) begin
+      #(10.0);
+      if ($realtime > deadline) begin
+        fail("reset_rx: port 2 link not initialized again after the fabric's reset");
+        break;
+      end
+    end
+
+    // Destination 9 held its whole grant through the receive resets
+    for (int index = 0; index < 20; index++) begin
+      send(queue_of(2, 9, index % 4), 100);
+    end
+    finish_run(20000.0);
+  endtask
+
+  // Fabric stalls every port until admission drops packets
+  task automatic run_buffer_full();
+    logic [31:0] free_cells;
+    logic [31:0] dropped;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 4;
+        consume_interval[port][dest] = 0;
+      end
+    end
+    admission_may_drop = 1;
+    power_on();
+    for (int index = 0; index < 16400; index++) begin
+      send(spread_queue(index), 1 + index % 8);
+    end
+    for (int index = 0; index < 4; index++) begin
+      send(queue_of(index, 3, 2), 9600);
+    end
+    for (int index = 0; index < 100; index++) begin
+      send(spread_queue(index), 1 + index % 32);
+    end
+    wait_np_idle();
+    apb_read(REG_FREE_CELLS, free_cells);
+    apb_read(REG_PACKETS_DROPPED, dropped);
+    if (free_cells >= 150 || dropped < 2) begin
+      fail($sformatf("buffer_full: %0d cells free and %0d packets dropped after the fill", free_cells, dropped));
+    end
+    // A larger room only raises the limits, which the fabric may always do
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 32;
+        consume_interval[port][dest] = 1;
+      end
+    end
+    finish_run(30000.0);
+  endtask
+
+  // Every register, and configuration changes under traffic
+  task automatic run_apb();
+    logic [11:0] unmapped [7] = '{12'h01C, 12'h006, 12'h050, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, REG_FREE_CELLS, REG_PACKETS_IN, REG_PACKETS_DROPPED,
+                                   REG_PARITY_ERRORS, REG_CELLS_OUT + 12'h8, REG_CELLS_DISCARDED + 12'h4,
+                                   REG_PORT_STATUS + 12'hC};
+    int          invalid [4] = '{0, 1, 9, 15};
+    int unsigned frames_before;
+    power_on();
+
+    // Reset values
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F04);
+    apb_expect(REG_FREE_CELLS, 32'h0000_7FFF, IDLE_FREE_CELLS);
+    apb_expect(REG_PACKETS_IN, 32'hFFFF_FFFF, 32'd0);
+    apb_expect(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, 32'd0);
+    apb_expect(REG_PARITY_ERRORS, 32'hFFFF_FFFF, 32'd0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      apb_expect(REG_CELLS_OUT + 4 * port, 32'hFFFF_FFFF, 32'd0);
+      apb_expect(REG_CELLS_DISCARDED + 4 * port, 32'hFFFF_FFFF, 32'd0);
+      apb_expect(REG_PORT_STATUS + 4 * port, 32'h0000_FFFF, 32'h0000_0011);
+    end
+
+    // Read-only and unmapped addresses
+    foreach (read_only[index]) begin
+      apb_refused(1, read_only[index], 32'hFFFF_FFFF);
+    end
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_expect(REG_FREE_CELLS, 32'h0000_7FFF, IDLE_FREE_CELLS);
+    apb_expect(REG_PACKETS_IN, 32'hFFFF_FFFF, 32'd0);
+    foreach (unmapped[index]) begin
+      apb_refused(0, unmapped[index], '0);
+      apb_refused(1, unmapped[index], 32'hFFFF_FFFF);
+    end
+
+    // CONTROL
+    apb_write(REG_CONTROL, 32'h0000_0A06);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0A06);
+    for (int trc = 2; trc <= 8; trc++) begin
+      apb_write(REG_CONTROL, 32'h0000_0F00 | trc);
+      apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F00 | trc);
+    end
+    foreach (invalid[index]) begin
+      apb_refused(1, REG_CONTROL, 32'h0000_0F00 | invalid[index]);
+      apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F08);
+    end
+    apb_write(REG_CONTROL, 32'h0000_0F04);
+
+    // trc under traffic. A longer row cycle is checked only 20 cycles after
+    // the write, because the bank timers already running keep the old value.
+    for (int index = 0; index < 700; index++) begin
+      send(spread_queue(index), 65 + index % 100);
+    end
+    #(300.0);
+    apb_write(REG_CONTROL, 32'h0000_0F08);
+    wait_core_cycles(20);
+    trc_limit = 8;
+    #(300.0);
+    trc_limit = 2;
+    apb_write(REG_CONTROL, 32'h0000_0F02);
+    #(300.0);
+    apb_write(REG_CONTROL, 32'h0000_0F04);
+    wait_core_cycles(20);
+    trc_limit = 4;
+
+    // Port 3 disabled: cells already picked may still leave in the first 300 ns
+    apb_write(REG_CONTROL, 32'h0000_0704);
+    #(300.0);
+    frames_before = frames_received[3];
+    #(500.0);
+    if (frames_received[3] != frames_before) begin
+      fail($sformatf("apb: port 3 sent %0d frames with its enable bit clear", frames_received[3] - frames_before));
+    end
+    apb_write(REG_CONTROL, 32'h0000_0F04);
+    wait_drained(10000.0);
+
+    // Accesses during a core reset
+    assert_core_reset();
+    #(100.0);
+    apb_refused(0, REG_ID, '0);
+    apb_refused(1, REG_CONTROL, 32'h0000_0A06);
+    apb_refused(0, REG_FREE_CELLS, '0);
+    release_core_reset();
+    wait_init_done();
+    wait_links_up(3000.0);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F04);
+    for (int index = 0; index < 100; index++) begin
+      send(spread_queue(index), 1 + index);
+    end
+    finish_run(10000.0);
+  endtask
+
+  // Corrupted frames and credit messages on port 0
+  task automatic run_errors();
+    int faults [3] = '{FAULT_NIBBLE, FAULT_LONG, FAULT_SHORT};
+    room[0][3] = 2;
+    consume_interval[0][3] = 30;
+    corrupt_every[0] = 3;
+    corrupt_dest[0] = 3;
+    corrupt_limit[0] = 2;
+    power_on();
+    for (int index = 0; index < 60; index++) begin
+      send(queue_of(0, 3, index % 4), 1 + index % 64);
+      send(spread_queue(index * 3), 1 + (index * 7) % 150);
+    end
+    #(400.0);
+    foreach (faults[index]) begin
+      message_fault_dest[0] = 3;
+      message_fault[0] = faults[index];
+      while (message_fault[0] != FAULT_NONE) begin
+        #(5.0);
+      end
+      #(300.0);
+    end
+    wait_drained(20000.0);
+    if (frames_corrupted[0] != corrupt_limit[0]) begin
+      fail($sformatf("errors: %0d frames dropped as corrupted, expected %0d", frames_corrupted[0], corrupt_limit[0]));
+    end
+    finish_run(10000.0);
+  endtask
+
+  initial begin
+    settings_default();
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "backpressure": run_backpressure();
+      "hot_port": run_hot_port();
+      "single_queue": run_single_queue();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_tx": run_reset_tx();
+      "reset_rx": run_reset_rx();
+      "buffer_full": run_buffer_full();
+      "apb": run_apb();
+      "errors": run_errors();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        report_and_finish();
+      end
+    endcase
+  end
+
+endmodule
