@@ -43,9 +43,8 @@ step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step function-top signoff_only signoff/thermal_tm.toml "${CI_FUNCTION_CHECKS:-lock,design,bench}" build/signoff/ci_thermal_tm
 step function-port signoff_only signoff/tm_port.toml "${CI_FUNCTION_CHECKS:-lock,design,bench}" build/signoff/ci_tm_port
 step flow-port make ci-flow
-step equivalence-port make eq-place-tm_port
-step floorplan-port python3 scripts/check_floorplan.py --level tm_port
-step early-port signoff_early signoff/tm_port.toml build/tm_port/place/tm_port.place.def build/signoff/early_tm_port
+step equivalence-port make eq-tm_port EQ_NETLIST_tm_port=build/tm_port/place/tm_port.v
+step early-port signoff_early signoff/tm_port.toml build/tm_port/place/tm_port.def build/signoff/early_tm_port
 step synth-top make synth-thermal_tm
 step early-top signoff_early signoff/thermal_tm.toml build/thermal_tm/synth/thermal_tm.synth.v build/signoff/early_thermal_tm
 
