@@ -188,7 +188,6 @@ module thermal_tm
   logic                  pick_valid;
   logic [7:0]            pick_queue;
   logic                  pick_skip;
-  logic [7:0]            check_queue;
   logic                  check_skip;
   logic                  enqueue_valid;
   logic [7:0]            enqueue_queue;
@@ -261,7 +260,6 @@ module thermal_tm
     .pick_valid           (pick_valid),
     .pick_queue           (pick_queue),
     .pick_skip            (pick_skip),
-    .check_queue          (check_queue),
     .check_skip           (check_skip),
     .result_valid         (result_valid),
     .result_queue         (result_queue),
@@ -333,7 +331,6 @@ module thermal_tm
     .pick_valid       (pick_valid),
     .pick_queue       (pick_queue),
     .pick_skip        (pick_skip),
-    .check_queue      (check_queue),
     .check_skip       (check_skip),
     .result_valid     (result_valid),
     .result_queue     (result_queue),

@@ -50,6 +50,15 @@ module tm_bank_scheduler
   output logic [NUM_PORTS-1:0]            stat_cell_drop
 );
 
+  // Reset register of the unit
+  // The synchronous reset reaches the unit's registers through a register of its own, a
+  // cycle after the synchronizer, because its fan-out over the die takes most of a cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int READY_DEPTH = 4;
 
   typedef struct packed {
@@ -63,31 +72,44 @@ module tm_bank_scheduler
     logic                   drop;
   } ready_entry_t;
 
-  function automatic logic [3:0] lowest(input logic [15:0] mask);
+  // Lowest and highest set bit, with the bits beyond each one found in four doubling steps
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
     logic [3:0] index;
-    index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (mask[i]) begin
-        index = 4'(i);
+    for (int b = 0; b < 4; b++) begin
+      logic [15:0] ones;
+      for (int i = 0; i < 16; i++) begin
+        ones[i] = one_hot[i] & ((i >> b) & 1) == 1;
       end
+      index[b] = |ones;
     end
     return index;
+  endfunction
+
+  function automatic logic [3:0] lowest(input logic [15:0] mask);
+    logic [15:0] below;
+    below = mask << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return encode(mask & ~below);
   endfunction
 
   function automatic logic [3:0] highest(input logic [15:0] mask);
-    logic [3:0] index;
-    index = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (mask[i]) begin
-        index = 4'(i);
-      end
+    logic [15:0] above;
+    above = mask >> 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      above = above | (above >> step);
     end
-    return index;
+    return encode(mask & ~above);
   endfunction
 
   // Row cycle timers
+  // Each bank's idle flag is a register of its own, set from the timer's next value, and
+  // a read marks its bank busy through the grant and the head's bank decoded ahead.
   logic [NUM_BANKS-1:0][2:0] busy;
   logic [NUM_BANKS-1:0]      idle;
+  logic [NUM_BANKS-1:0]      bank_access;
+  logic [NUM_BANKS-1:0]      read_hits;
   logic [2:0]                trc_hold;
   logic                      read_issue;
   logic [3:0]                read_bank;
@@ -96,20 +118,22 @@ module tm_bank_scheduler
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      idle[b] = busy[b] == '0;
+      bank_access[b] = (write_accept && write_bank == 4'(b)) || read_hits[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       busy <= '0;
+      idle <= '1;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if ((write_accept && write_bank == 4'(b)) || (read_issue && read_bank == 4'(b))) begin
+        if (bank_access[b]) begin
           busy[b] <= trc_hold;
         end else if (!idle[b]) begin
           busy[b] <= busy[b] - 1'b1;
         end
+        idle[b] <= bank_access[b] ? (trc_hold == '0) : (busy[b] <= 3'd1);
       end
     end
   end
@@ -137,7 +161,7 @@ module tm_bank_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       candidates_valid <= 1'b0;
       write_above <= '1;
       last_read_valid <= 1'b0;
@@ -188,7 +212,7 @@ module tm_bank_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ready_count <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -215,20 +239,28 @@ module tm_bank_scheduler
   logic [NUM_PORTS-1:0]      read_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       link_free_seen <= '0;
     end else begin
       link_free_seen <= link_free;
     end
   end
 
-  // Head of each ready queue: a read, a drop or nothing
+  // Head of each ready queue: a read, a drop or nothing. All but the clash with this
+  // cycle's write bank comes from registers, and the clash is resolved against both
+  // write bank candidates before the choice between them is known.
   logic [NUM_PORTS-1:0] head_valid;
   logic [NUM_PORTS-1:0] head_drop;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] head_bank;
+  logic [NUM_PORTS-1:0] head_idle;
   logic [NUM_PORTS-1:0] head_read;
   logic [NUM_PORTS-1:0] head_beats;
+  logic [NUM_PORTS-1:0] first_clash;
+  logic [NUM_PORTS-1:0] second_clash;
+  logic [NUM_PORTS-1:0] write_clash;
   logic [NUM_PORTS-1:0] request;
   logic [1:0]           port_pointer;
+  logic [NUM_PORTS-1:0] grant;
   logic [1:0]           grant_port;
   logic                 grant_valid;
   ready_entry_t         grant_entry;
@@ -242,25 +274,38 @@ module tm_bank_scheduler
       head_valid[p] = (ready_count[p] != '0) & push_free[sentinel_bank];
       head_drop[p] = ready[p][0].drop | !port_open[p];
       head_beats[p] = ready[p][0].bytes_minus_1[5];
-      head_read[p] = !head_drop[p] & idle[cell_bank] & !(write_accept & write_bank == cell_bank) &
-                     (space[p] > 4'(head_beats[p])) & !read_last[p];
+      head_bank[p] = NUM_BANKS'(1) << cell_bank;
+      head_idle[p] = !head_drop[p] & idle[cell_bank] & (space[p] > 4'(head_beats[p])) & !read_last[p];
+      first_clash[p] = first_bank == cell_bank;
+      second_clash[p] = second_bank == cell_bank;
+      write_clash[p] = write_accept & (first_usable ? first_clash[p] : second_clash[p]);
+      head_read[p] = head_idle[p] & !write_clash[p];
       request[p] = head_valid[p] & (head_drop[p] | head_read[p]);
     end
   end
 
+  // Round robin from the pointer, as a one-hot grant
   always_comb begin
-    grant_port = port_pointer;
-    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-      if (request[2'(port_pointer + 2'(i))]) begin
-        grant_port = port_pointer + 2'(i);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [NUM_PORTS-1:0] ahead;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        ahead[q] = 2'(q - port_pointer) < 2'(p - port_pointer);
       end
+      grant[p] = request[p] & !(|(request & ahead));
     end
     grant_valid = |request;
-    grant_entry = ready[grant_port][0];
-    read_issue = grant_valid & !grant_entry.drop & port_open[grant_port];
-    read_bank = grant_entry.address[CELL_ADDR_W-1:ROW_W];
+    grant_port = '0;
+    grant_entry = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ready_pop[p] = grant_valid & (grant_port == 2'(p));
+      grant_port = grant_port | (grant[p] ? 2'(p) : 2'd0);
+      grant_entry = grant_entry | (grant[p] ? ready[p][0] : '0);
+    end
+    read_issue = |(grant & ~head_drop);
+    read_bank = grant_entry.address[CELL_ADDR_W-1:ROW_W];
+    ready_pop = grant;
+    read_hits = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      read_hits = read_hits | (grant[p] && !head_drop[p] ? head_bank[p] : '0);
     end
   end
 
@@ -268,7 +313,7 @@ module tm_bank_scheduler
   assign push_cell = grant_entry.sentinel;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       port_pointer <= '0;
       mc_rd_valid <= 1'b0;
       stat_cell_drop <= '0;
@@ -308,7 +353,7 @@ module tm_bank_scheduler
   logic [NUM_PORTS-1:0][4:0] outstanding;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       response_seen <= 1'b0;
       outstanding <= '0;
     end else begin
@@ -332,21 +377,26 @@ module tm_bank_scheduler
   end
 
   // Row cycle, port link and counter bounds
-  write_bank_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  write_bank_idle: assert property (@(posedge clk) disable iff (!reset_n)
     write_accept |-> idle[write_bank] && !(read_issue && read_bank == write_bank));
-  read_bank_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  read_bank_idle: assert property (@(posedge clk) disable iff (!reset_n)
     read_issue |-> idle[read_bank]);
 
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_check
+    idle_flag: assert property (@(posedge clk) disable iff (!reset_n)
+      idle[b] == (busy[b] == '0));
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port_check
-    no_back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n)
+    no_back_to_back_read: assert property (@(posedge clk) disable iff (!reset_n)
       read_last[p] |-> !(read_issue && ready_pop[p]));
-    space_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    space_bound: assert property (@(posedge clk) disable iff (!reset_n)
       space[p] <= 4'(FIFO_BEATS));
-    space_positive: assert property (@(posedge clk) disable iff (!rst_n)
+    space_positive: assert property (@(posedge clk) disable iff (!reset_n)
       (read_issue && ready_pop[p]) |-> space[p] >= (head_beats[p] ? 4'd2 : 4'd1));
-    outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    outstanding_bound: assert property (@(posedge clk) disable iff (!reset_n)
       outstanding[p] <= 5'd16);
-    ready_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    ready_bound: assert property (@(posedge clk) disable iff (!reset_n)
       ready_count[p] <= 3'(READY_DEPTH) && !(ready_push[p] && !ready_pop[p] && ready_count[p] == 3'(READY_DEPTH)));
   end
 

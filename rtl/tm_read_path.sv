@@ -25,6 +25,15 @@ module tm_read_path
   output logic [3:0]           stat_cell_discard
 );
 
+  // Reset register of the unit
+  // The synchronous reset reaches the unit's registers through a register of its own, a
+  // cycle after the synchronizer, because its fan-out over the die takes most of a cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic         capture_valid;
   logic [15:0]  capture_tag;
   logic [511:0] capture_data;
@@ -51,7 +60,7 @@ module tm_read_path
   assign capture_port = capture_tag[TAG_PORT_LSB +: 2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       column_port <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -77,7 +86,7 @@ module tm_read_path
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       link_valid <= '0;
       link_last <= '0;
       link_tag <= '0;
@@ -104,7 +113,7 @@ module tm_read_path
 
   // Cell statistics
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_cell_out <= '0;
       stat_cell_discard <= '0;
     end else begin
@@ -116,11 +125,11 @@ module tm_read_path
   // Checks
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     link_not_overwritten: assert property (
-      @(posedge clk) disable iff (!rst_n) column_port[p] |-> !beat_pending[p]
+      @(posedge clk) disable iff (!reset_n) column_port[p] |-> !beat_pending[p]
     );
 
     no_back_to_back_reads: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!reset_n)
       column_port[p] |-> !(capture_valid && capture_port == 2'(p))
     );
   end

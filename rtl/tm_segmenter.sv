@@ -31,6 +31,15 @@ module tm_segmenter
   output logic         stat_packet_drop
 );
 
+  // Reset register of the unit
+  // The synchronous reset reaches the unit's registers through a register of its own, a
+  // cycle after the synchronizer, because its fan-out over the die takes most of a cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ENTRIES = 3;
 
   // Accept stage
@@ -92,7 +101,7 @@ module tm_segmenter
   assign cell_done = second_half | np_tlast;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_packet <= 1'b0;
       dropping <= 1'b0;
       flushing <= 1'b1;
@@ -130,7 +139,7 @@ module tm_segmenter
   // Entries in use, from allocation to pop. room is a register, so it counts the
   // entry that a beat accepted in this cycle may take and keeps one more free.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       used <= '0;
       room <= 1'b1;
     end else begin
@@ -149,7 +158,7 @@ module tm_segmenter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_low <= '0;
       write_high <= '0;
     end else begin
@@ -224,7 +233,7 @@ module tm_segmenter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         entry_queue[e] <= '0;
         entry_bytes[e] <= '0;
@@ -280,12 +289,12 @@ module tm_segmenter
   // Checks
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check
     no_ring_overflow: assert property (
-      @(posedge clk) disable iff (!rst_n) write_low[e] |-> !entry_full[e]
+      @(posedge clk) disable iff (!reset_n) write_low[e] |-> !entry_full[e]
     );
   end
 
   keep_is_prefix: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     accept |-> (np_tlast ? (np_tkeep[0] && (np_tkeep & (np_tkeep + 32'd1)) == '0)
                          : (np_tkeep == '1))
   );
