@@ -29,12 +29,12 @@ lef = "build/tm_port/views/tm_port.lef"
 gds = "build/tm_port/final/tm_port.gds"
 lib = { slow = "build/tm_port/views/tm_port_slow.lib", fast = "build/tm_port/views/tm_port_fast.lib", typical = "build/tm_port/views/tm_port_typical.lib" }
 
-# Scan pins are static in functional mode
+# Scan pins are static in functional mode, held by scan_en; the small budget only keeps them constrained
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold = { scan_en = 0 }
