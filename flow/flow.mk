@@ -114,7 +114,7 @@ place-thermal_tm: scan-thermal_tm
 	@$(STAGE) --name place --dir $(TOP)/place \
 	  --inputs $(TOP)/scan/thermal_tm.odb $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
 	    $(PORT)/abstract/tm_port_SS.lib \
-	    flow/thermal_tm/settings.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
+	    flow/thermal_tm/settings.tcl flow/thermal_tm/capture.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
 	  --outputs $(TOP)/place/thermal_tm.odb $(TOP)/place/thermal_tm.def \
 	    $(TOP)/place/thermal_tm.v $(TOP)/place/scan_chains.txt \
 	  -- $(TOP_ENV) FLOW_IN=$(TOP)/scan FLOW_OUT=$(TOP)/place \

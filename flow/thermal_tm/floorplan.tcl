@@ -164,7 +164,7 @@ set read_data [bus_ports mc_rd_resp_data]
 set half [expr {[llength $read_data] / 2}]
 set read_ports [concat [bus_ports mc_rd_resp_valid] [bus_ports mc_rd_resp_tag] \
   [lrange $read_data 0 [expr {$half - 1}]] \
-  [bus_ports core_clk] [bus_ports core_rst_n] \
+  [bus_ports core_clk] \
   [lrange $read_data $half end]]
 set request_ports {}
 foreach name {mc_rd_valid mc_rd_addr mc_rd_tag} {
@@ -175,9 +175,10 @@ place_pin_row $write_ports north $inset [expr {$third - 1.0}] $edge_pin_layer
 place_pin_row $read_ports north $third [expr {2 * $third}] $edge_pin_layer
 place_pin_row $request_ports north [expr {2 * $third + 1.0}] [expr {$die_width - $inset}] $edge_pin_layer
 
-# Upper west edge: network processor stream
+# Upper west edge: network processor stream, its handshake at the top beside the
+# segmenter's cell registers
 set stream_ports {}
-foreach name {np_tvalid np_tready np_tlast np_tuser np_tkeep np_tdata} {
+foreach name {np_tdata np_tkeep np_tuser np_tlast np_tready np_tvalid} {
   lappend stream_ports {*}[bus_ports $name]
 }
 place_pin_row $stream_ports west $macro_y [expr {$die_height - $inset}] $side_pin_layer
@@ -192,6 +193,15 @@ foreach port [get_ports {fab_tx_rst_n_* fab_rx_rst_n_*}] {
   lappend east_ports [get_full_name $port]
 }
 place_pin_row $east_ports east $macro_y [expr {$die_height - $inset}] $side_pin_layer
+
+# Core reset on the south edge, in the channel between the first two partitions
+# The raw reset must reach the four partitions' reset pins and the top's synchronizer,
+# which sits near np_tready in the north-west, within its bound of one period. From this
+# channel the farthest of them lies about 250 um away.
+set reset_x [expr {$first_x + $partition_width + $channel / 2}]
+set reset_width [expr {[[[ord::get_db_tech] findLayer $edge_pin_layer] getWidth] / double($dbu)}]
+place_pin -pin_name core_rst_n -layer $edge_pin_layer -location [list $reset_x [expr {$pin_depth / 2}]] \
+  -pin_size [list $reset_width $pin_depth]
 
 check_ports_placed
 

@@ -65,4 +65,5 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.65
 set port_buffer BUFx3_ASAP7_75t_R
-set place_extra {}
+set place_extra capture.tcl
+set capture_pattern {^u_read_path\.capture_}
