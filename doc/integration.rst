@@ -59,11 +59,12 @@ lanes leave there.
    * - west
      - NP stream
    * - east
-     - APB, scan, ``test_mode``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n`` and
-       the fabric resets
+     - APB, scan, ``test_mode``, ``apb_clk``, ``apb_rst_n`` and the fabric
+       resets
    * - south
      - fabric transmit and receive lanes, lane clocks, ``fab_tx_clk_P`` and
-       ``fab_rx_clk_P``
+       ``fab_rx_clk_P``, and ``core_rst_n`` in the channel between ``u_port0``
+       and ``u_port1``
 
 Inside the block the port partition is placed four times at R0, abutting the
 south edge, ``u_port0`` in the west. Its fabric pins are the block's fabric

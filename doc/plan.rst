@@ -309,7 +309,9 @@ Free lists
 
 Free cells form sixteen LIFO lists, one per bank, threaded through the link
 RAM. Their heads, prefetched next pointers and counts are in flops, and
-FREE_CELLS is the sum of the counts. A pop takes the head, moves the
+FREE_CELLS is the sum of the counts. To keep the adder off the critical
+path, FREE_CELLS takes in pushes two cycles late, which only makes admission
+slightly stricter. A pop takes the head, moves the
 prefetched pointer up, and reads the new head's entry to prefetch the next one.
 A bank is not popped while its prefetch is pending, so one bank pops at most
 every third cycle, and the bank scheduler spreads writes over the sixteen banks.
@@ -349,7 +351,8 @@ Dequeue pipeline
    * - D3
      - link RAM read of the sentinel
    * - D4
-     - bank select, parity check and head update
+     - bank select and head update (the entry's parity is checked a cycle
+       later, because it only feeds the PARITY_ERRORS statistic)
    * - D5
      - pass or drop decision and H write, and the cell with the sentinel it
        replaces goes to its port's ready queue
@@ -662,10 +665,11 @@ levels is short.
        370 ps. The top's first registers on them must sit in the band, with
        600 ps for the wire and the logic in front of them.
    * - ``scan_in``, ``scan_out``
-     - 300 ps in the partition, 200 ps at the top's pins
+     - 300 ps in the partition, 100 ps at the top's pins
      - In ``func`` ``scan_en`` is held at 0, ``scan_in`` is static and
        nothing uses ``scan_out``. The budgets only keep the pins
-       constrained.
+       constrained. At the top they are 100 ps, because the chains of the
+       outer partitions run about 250 um to the east edge.
 
 Resets
 ------
@@ -677,7 +681,15 @@ two clock edges. All other registers that are reset take a synchronous reset
 from the synchronized one, because the ASAP7 scan flop has no asynchronous reset. A
 ready or accept output (``np_tready``, ``apb_pready``, ``link_ready``) is gated
 directly by its domain's synchronized reset, so no transfer is accepted while
-the logic behind it is in reset.
+the logic behind it is in reset. Each unit of the top takes its reset from a
+register of its own, one cycle after the synchronizer, to keep the reset's
+fan-out off the critical paths.
+
+Synthesis folds each synchronizer's test-mode bypass into complex gates, where
+holding ``test_mode`` at 0 no longer stops timing from following the raw
+reset into the synchronous resets. The functional constraints therefore
+disable the arcs from the raw reset's buffers into logic gates, which is what
+the case analysis means.
 
 Each asynchronous FIFO (a port's data FIFO from core to transmit, its credit
 FIFO from receive to core, and the APB bridge) is reset on both sides whenever
@@ -813,13 +825,16 @@ Pins follow the data.
      - MC write ports on the west half, MC read data in the middle,
        ``core_clk`` in the middle
    * - west
-     - NP stream, upper part
+     - NP stream, upper part, with the handshake pins at the top beside the
+       segmenter
    * - east
-     - APB, scan, ``test_mode``, ``core_rst_n`` and the fabric resets, upper
+     - APB, scan, ``test_mode``, ``apb_rst_n`` and the fabric resets, upper
        part
    * - south
      - fabric lanes, lane clocks, receive lanes and fabric clocks, at each
-       partition's pins
+       partition's pins, and ``core_rst_n`` in the channel between
+       ``u_port0`` and ``u_port1``, from where the raw reset reaches all four
+       partitions within its bound (934 ps from the north edge did not)
 
 Partitions route on M1 to M6 at 58% utilization, the top on M1 to M7, and M8
 and M9 carry power. The top is fed from a 50 um bump grid on M9, which the IR
