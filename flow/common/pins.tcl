@@ -32,9 +32,35 @@ proc place_pin_row {ports edge from to layer} {
         set size [list $pin_depth $width]
       }
     }
+    set location [on_track $layer $edge $location]
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     incr index
   }
+}
+
+# Moves a pin centre along its edge onto the nearest track of its layer
+proc on_track {layer edge location} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign $location x y
+  if {$edge in {south north}} {
+    set tracks [$grid getGridX]
+    set value [expr {round($x * $dbu)}]
+  } else {
+    set tracks [$grid getGridY]
+    set value [expr {round($y * $dbu)}]
+  }
+  set nearest [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $value) < abs($nearest - $value)} {
+      set nearest $track
+    }
+  }
+  if {$edge in {south north}} {
+    return [list [expr {$nearest / double($dbu)}] $y]
+  }
+  return [list $x [expr {$nearest / double($dbu)}]]
 }
 
 # Ports of a bus, lowest bit first, or the one port of that name

@@ -1,0 +1,42 @@
+# Port partition settings from the clock tree to the hand-off views
+
+# Clock tree
+# LVT buffers keep the core clock within the partition's 250 ps.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_before_tree lane_registers.tcl
+set cts_after_tree lane_delays.tcl
+
+# Lane clocks
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_gate u_clock_gate.u_icg
+set lane_leaf_buffer BUFx12_ASAP7_75t_L
+set lane_scan_buffer BUFx2_ASAP7_75t_L
+# Each lane clock delay element is a chain of one or two of these cells.
+set lane_delay_cells {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+# The lane ports are timed against generated clocks, whose latency mixes the
+# corners in a session that holds both. Their cells and nets are fixed, so the
+# repair at both corners leaves them to the one-corner checks.
+set repair_skip_ports {fab_tx_data* fab_tx_frame* fab_tx_parity*}
+
+# Routing
+set route_layer_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M6
+set antenna_margin 10
+
+# Fill
+# Spacers alone, which bring no metal beside the rails, in each threshold
+# flavour so that every gap matches its neighbours' implant.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
