@@ -4,16 +4,19 @@
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+-include scripts/checks.mk
 
 SIGNOFF ?= signoff
-LEVELS_IN_ORDER := tm_port thermal_tm
+HANDOFF := build/handoff
 
-.PHONY: help ci signoff lock bench
+.PHONY: help ci lock bench layout signoff signoff-tm_port signoff-thermal_tm own-checks handoff
 
 help:
 	@echo "make ci        landing checks (the README's test command)"
 	@echo "make model     Murphi models of the pipeline and credit protocol"
-	@echo "make signoff   every level from a clean checkout to sign-off"
+	@echo "make layout    both levels from RTL to GDS"
+	@echo "make signoff   both levels from RTL to GDS, sign-off and the project's own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC for integration"
 
 ci:
 	bash scripts/ci.sh
@@ -23,3 +26,39 @@ lock:
 
 bench:
 	$(SIGNOFF) run signoff/thermal_tm.toml --only design,bench --out build/signoff/bench_thermal_tm
+
+layout: backend-tm_port backend-thermal_tm
+
+# The partition's whole run must pass before the top's levels check can
+signoff-tm_port: backend-tm_port macro-views
+	$(SIGNOFF) run signoff/tm_port.toml --out build/signoff/tm_port
+
+signoff-thermal_tm: backend-thermal_tm macro-views signoff-tm_port
+	$(SIGNOFF) run signoff/thermal_tm.toml --out build/signoff/thermal_tm
+
+# Targets the sign-off command does not measure
+own-checks: layout
+	status=0; \
+	for check in scan-shift-tm_port scan-shift-thermal_tm xcheck flat-timing slvt-share floorplan-final; do \
+	  $(MAKE) $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Both levels are run, and both lists of results kept, even when the first fails
+signoff:
+	status=0; \
+	$(MAKE) signoff-thermal_tm || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+handoff: layout
+	mkdir -p $(HANDOFF)
+	for level in tm_port thermal_tm; do \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF)/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	cp constraints/tm_port_common.sdc constraints/thermal_tm_common.sdc constraints/tm_port_views.sdc $(HANDOFF)/
+	cp build/tm_port/views/tm_port.lef build/tm_port/views/tm_port_slow.lib \
+	  build/tm_port/views/tm_port_fast.lib build/tm_port/views/tm_port_typical.lib $(HANDOFF)/
+	cp build/tm_port/final/lanes_SS.rpt build/tm_port/final/lanes_FF.rpt $(HANDOFF)/
+	ls -l $(HANDOFF)
