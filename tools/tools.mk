@@ -155,3 +155,71 @@ bench-poppy: $(DESIGN_JSON)
 sim: bench-poppy
 
 .PHONY: synth-libs $(addprefix synth-,$(LEVELS)) $(addprefix eq-,$(LEVELS)) bench-poppy sim
+
+# Scan shift of each level's layout netlist
+# The routed netlist is taken where it exists, else the placed one. The kit's
+# cell models run without their specify blocks, from X, in four states.
+SCAN_DIR ?= build/scansim
+SCAN_THREADS ?= 4
+SCAN_TIMEOUT_S ?= 1800
+SCAN_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_KIT_MODELS := $(addprefix $(SCAN_KIT_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_MACRO_MODELS := macros/fakeram7_2048x39.sv macros/fakeregfile_64x64.sv
+SCAN_BENCH := tests/scan/scan_chain_check.sv tests/scan/scan_shift_tb.sv
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard build/$(1)/final/$(1).v)),build/$(1)/place/$(1).v)
+SCAN_CHAINS_tm_port ?= build/tm_port/place/scan_chains.txt
+SCAN_CHAINS_thermal_tm ?= build/thermal_tm/place/scan_chains.txt
+SCAN_MODELS_tm_port = $(SCAN_KIT_MODELS)
+SCAN_MODELS_thermal_tm = $(SCAN_KIT_MODELS) $(SCAN_MACRO_MODELS)
+SCAN_NETLISTS_tm_port = $(call scan_netlist,tm_port)
+SCAN_NETLISTS_thermal_tm = $(call scan_netlist,thermal_tm) $(call scan_netlist,tm_port)
+SCAN_SETUP_tm_port = --netlist $(call scan_netlist,tm_port) --chains $(SCAN_CHAINS_tm_port)
+SCAN_SETUP_thermal_tm = --netlist $(call scan_netlist,thermal_tm) --chains $(SCAN_CHAINS_thermal_tm) \
+	--port-netlist $(call scan_netlist,tm_port) --port-chains $(SCAN_CHAINS_tm_port)
+
+define scan_rules
+scan-shift-$(1): tests/scan/scan_setup.py $(SCAN_BENCH)
+	rm -rf $(SCAN_DIR)/$(1)
+	mkdir -p $(SCAN_DIR)/$(1)
+	python3 tests/scan/scan_setup.py --top $(1) $$(SCAN_SETUP_$(1)) --models $$(SCAN_MODELS_$(1)) \
+		--out $(SCAN_DIR)/$(1) > $(SCAN_DIR)/$(1)/chains.txt
+	@echo "scan shift of $(1): $$(SCAN_NETLISTS_$(1))"
+	@start=$$$$(date +%s); \
+	timeout $(SCAN_TIMEOUT_S) $(SIM) sim -nospecify --threads $(SCAN_THREADS) --timescale 1ns/1ps \
+		-I $(SCAN_DIR)/$(1) $$(addprefix -v ,$$(SCAN_MODELS_$(1))) -f $(SCAN_DIR)/$(1)/netlists.f \
+		$(SCAN_BENCH) --top scan_shift_tb > $(SCAN_DIR)/$(1)/shift.log 2>&1 < /dev/null; \
+	status=$$$$?; \
+	grep -E '^(chain [0-9]+ clock |scan shift)' $(SCAN_DIR)/$(1)/shift.log; \
+	echo "run time $$$$(($$$$(date +%s) - start)) s, exit $$$$status"; \
+	chains=$$$$(wc -l < $(SCAN_DIR)/$(1)/chains.txt); \
+	passed=$$$$(grep -cE '^chain [0-9]+ clock .*: pass$$$$' $(SCAN_DIR)/$(1)/shift.log); \
+	if [ $$$$status -ne 0 ] || [ $$$$chains -eq 0 ] || [ $$$$passed -ne $$$$chains ]; then \
+		grep -iE 'error|fatal' $(SCAN_DIR)/$(1)/shift.log | head -5; \
+		echo "scan shift of $(1): FAIL ($$$$passed of $$$$chains chains pass)"; exit 1; \
+	fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+# Four-state reset check of the top's RTL outputs
+XCHECK_DIR ?= build/scansim/xcheck
+XCHECK_TIMEOUT_S ?= 900
+XCHECK_RTL ?= $(RTL_FILES)
+
+xcheck: $(XCHECK_RTL) $(wildcard macros/*.sv) tests/xcheck/thermal_tm_xcheck_tb.sv
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	@start=$$(date +%s); \
+	timeout $(XCHECK_TIMEOUT_S) $(SIM) sim $(XCHECK_RTL) $(wildcard macros/*.sv) tests/xcheck/thermal_tm_xcheck_tb.sv \
+		--top thermal_tm_xcheck_tb --timescale 1ns/1ps --seed 1 > $(XCHECK_DIR)/xcheck.log 2>&1 < /dev/null; \
+	status=$$?; \
+	grep -E '^x-check' $(XCHECK_DIR)/xcheck.log; \
+	echo "run time $$(($$(date +%s) - start)) s, exit $$status"; \
+	if [ $$status -ne 0 ] || [ "$$(grep -E '^x-check' $(XCHECK_DIR)/xcheck.log | tail -n 1)" != "x-check: pass" ]; then \
+		grep -iE 'error|fatal' $(XCHECK_DIR)/xcheck.log | head -5; \
+		echo "x-check: FAIL"; exit 1; \
+	fi
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift xcheck
