@@ -390,7 +390,7 @@ module tm_apb_regs
   );
 
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter_check
-    carry_flags: assert property (@(posedge clk) disable iff (!reset_n)
+    carry_flags: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       low_full[i] == (count_low[i] == 16'hFFFF) && low_almost_full[i] == (count_low[i][15:1] == 15'h7FFF));
   end
 

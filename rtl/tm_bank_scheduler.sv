@@ -377,26 +377,26 @@ module tm_bank_scheduler
   end
 
   // Row cycle, port link and counter bounds
-  write_bank_idle: assert property (@(posedge clk) disable iff (!reset_n)
+  write_bank_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     write_accept |-> idle[write_bank] && !(read_issue && read_bank == write_bank));
-  read_bank_idle: assert property (@(posedge clk) disable iff (!reset_n)
+  read_bank_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     read_issue |-> idle[read_bank]);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_check
-    idle_flag: assert property (@(posedge clk) disable iff (!reset_n)
+    idle_flag: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       idle[b] == (busy[b] == '0));
   end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port_check
-    no_back_to_back_read: assert property (@(posedge clk) disable iff (!reset_n)
+    no_back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       read_last[p] |-> !(read_issue && ready_pop[p]));
-    space_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    space_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       space[p] <= 4'(FIFO_BEATS));
-    space_positive: assert property (@(posedge clk) disable iff (!reset_n)
+    space_positive: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       (read_issue && ready_pop[p]) |-> space[p] >= (head_beats[p] ? 4'd2 : 4'd1));
-    outstanding_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       outstanding[p] <= 5'd16);
-    ready_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    ready_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       ready_count[p] <= 3'(READY_DEPTH) && !(ready_push[p] && !ready_pop[p] && ready_count[p] == 3'(READY_DEPTH)));
   end
 

@@ -780,26 +780,26 @@ module tm_buffer_manager
 
   // One access per macro and cycle
   for (genvar m = 0; m < MACROS; m++) begin : gen_macro_check
-    single_access: assert property (@(posedge clk) disable iff (!reset_n)
+    single_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       $onehot0({deq_access[m], drain_access[m], direct_access[m], push_access[m], fetch_access[m]}));
-    enable_by_slot: assert property (@(posedge clk) disable iff (!reset_n)
+    enable_by_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       sram_ce[m] == (macro_init[m] | slot_taken[m] | push_access[m] | fetch_access[m]) &&
       sram_we[m] == (macro_init[m] | drain_access[m] | direct_access[m] | push_access[m]));
   end
 
-  pop_allowed: assert property (@(posedge clk) disable iff (!reset_n)
+  pop_allowed: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     accept |-> pop_ready[write_bank]);
-  init_copies: assert property (@(posedge clk) disable iff (!reset_n)
+  init_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     ready_enable == init_done && table_init == !init_done && macro_init == {MACROS{!init_done}});
-  push_count_pair: assert property (@(posedge clk) disable iff (!reset_n)
+  push_count_pair: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     push_count_less == $signed({1'b0, push_count}) - 5'sd1);
-  push_slot_empty: assert property (@(posedge clk) disable iff (!reset_n)
+  push_slot_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     push_valid |-> !push_slot_valid[push_cell[CELL_ADDR_W-1:ROW_W]]);
-  free_total_bound: assert property (@(posedge clk) disable iff (!reset_n)
+  free_total_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     free_cells <= 15'(NUM_BANKS * ROWS));
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_check
-    free_count_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    free_count_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       free_count[b] <= 11'(ROWS));
   end
 

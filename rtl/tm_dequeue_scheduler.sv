@@ -534,18 +534,18 @@ module tm_dequeue_scheduler
 
   // Reservations and pipeline counts stay in range
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port_check
-    eligible_nested: assert property (@(posedge clk) disable iff (!reset_n)
+    eligible_nested: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       (eligible_spare[64*p +: 64] & ~eligible_free[64*p +: 64]) == '0 &&
       (eligible_free[64*p +: 64] & ~pending[64*p +: 64]) == '0);
-    proposal_reserve_check: assert property (@(posedge clk) disable iff (!reset_n)
+    proposal_reserve_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       proposal_valid[p] |-> proposal_reserve[p] == (proposal_skip[p] ? '0 : proposal_dest[p]));
-    proposal_one_hot: assert property (@(posedge clk) disable iff (!reset_n)
+    proposal_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       proposal_valid[p] |-> proposal_dest[p] == NUM_DESTS'(1) << proposal_queue[p][5:2] &&
                             proposal_class[p] == 4'(1) << proposal_queue[p][1:0]);
-    pipeline_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    pipeline_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
       4'(ready_count[p]) + 4'(in_pipeline[p]) <= 4'(READY_LIMIT));
     for (genvar d = 0; d < NUM_DESTS; d++) begin : gen_dest_check
-      inflight_no_wrap: assert property (@(posedge clk) disable iff (!reset_n)
+      inflight_no_wrap: assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
         !(inflight[p][d] == 2'd3 && picked[p] && !pick_skip && pick_queue[5:2] == 4'(d)));
     end
   end

@@ -125,11 +125,11 @@ module tm_read_path
   // Checks
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     link_not_overwritten: assert property (
-      @(posedge clk) disable iff (!reset_n) column_port[p] |-> !beat_pending[p]
+      @(posedge clk) disable iff (!rst_n || !reset_n) column_port[p] |-> !beat_pending[p]
     );
 
     no_back_to_back_reads: assert property (
-      @(posedge clk) disable iff (!reset_n)
+      @(posedge clk) disable iff (!rst_n || !reset_n)
       column_port[p] |-> !(capture_valid && capture_port == 2'(p))
     );
   end

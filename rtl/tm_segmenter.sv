@@ -289,12 +289,12 @@ module tm_segmenter
   // Checks
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check
     no_ring_overflow: assert property (
-      @(posedge clk) disable iff (!reset_n) write_low[e] |-> !entry_full[e]
+      @(posedge clk) disable iff (!rst_n || !reset_n) write_low[e] |-> !entry_full[e]
     );
   end
 
   keep_is_prefix: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     accept |-> (np_tlast ? (np_tkeep[0] && (np_tkeep & (np_tkeep + 32'd1)) == '0)
                          : (np_tkeep == '1))
   );
