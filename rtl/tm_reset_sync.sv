@@ -8,6 +8,7 @@ module tm_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +20,20 @@ module tm_reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan controls the reset directly from the pin. The bypass is built from
+  // kept kit cells, because synthesis otherwise folds it into the logic behind
+  // it, where holding test_mode at 0 no longer cuts the raw reset off.
+  INVx1_ASAP7_75t_R u_reset_mode (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
