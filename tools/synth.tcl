@@ -47,6 +47,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Reset bypass cells of the RTL stay as written, so that case analysis on test_mode cuts the raw reset
+set bypass [get_cells -quiet -hierarchical {*u_reset_mode *u_reset_bypass}]
+puts "reset bypass cells of the RTL: [llength $bypass]"
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+
 read_sdc -read_dir [file dirname $env(SIGNOFF_SDC)] constraints/${level}_func.sdc
 
 # Each lane clock leaves through the transmit tree and a clock gate beside its lane registers, which
