@@ -62,9 +62,11 @@ module thermal_tm_tb;
   logic [15:0]  scan_out;
 
   // Run bookkeeping
-  string test_name = "workload";
-  int    expected_session [NUM_PORTS];
-  int    link_restarts [NUM_PORTS];
+  string       test_name = "workload";
+  int          expected_session [NUM_PORTS];
+  int          link_restarts [NUM_PORTS];
+  int unsigned frames_target [NUM_PORTS][NUM_DESTS];
+  real         lowest_rate;
 
   thermal_tm dut (
     .core_clk         (core_clk),
@@ -553,6 +555,89 @@ module thermal_tm_tb;
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
   endtask
 
+  // Transmit reset of the chosen ports, with no cell in flight to them
+  task automatic quiet_reset_assert(logic [NUM_PORTS-1:0] ports);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (ports[port]) begin
+        link_down_quiet(port);
+        expected_session[port] = next_session(expected_session[port]);
+        fab_tx_rst_n[port] = 0;
+      end
+    end
+    check_reuse = 0;
+  endtask
+
+  task automatic quiet_reset_release(logic [NUM_PORTS-1:0] ports);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (ports[port]) begin
+        fab_tx_rst_n[port] = 1;
+      end
+    end
+  endtask
+
+  task automatic wait_initialized(logic [NUM_PORTS-1:0] ports);
+    realtime deadline;
+    deadline = $realtime + 3000.0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      while (ports[port] && !fabric_initialized[port]) begin
+        #(10.0);
+        if ($realtime > deadline) begin
+          fail($sformatf("port %0d link not initialized again after a quiet restart", port));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic quiet_restart(logic [NUM_PORTS-1:0] ports);
+    quiet_reset_assert(ports);
+    #(150.0);
+    quiet_reset_release(ports);
+    wait_initialized(ports);
+  endtask
+
+  // Poll CELLS_DISCARDED of the chosen ports until it shows the cells left of their cut packets
+  task automatic wait_discards(logic [NUM_PORTS-1:0] ports, real timeout_ns);
+    logic [31:0] value;
+    realtime     deadline;
+    deadline = $realtime + timeout_ns;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      while (ports[port]) begin
+        apb_read(REG_CELLS_DISCARDED + 4 * port, value);
+        if (value == discards_due[port]) begin
+          break;
+        end
+        if (value > discards_due[port] || $realtime > deadline) begin
+          fail($sformatf("port %0d: %0d cells discarded after a restart, %0d were left of its cut packets",
+                         port, value, discards_due[port]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Wait until every destination of every port has its frames_target frames
+  task automatic wait_dest_frames(real timeout_ns, string what);
+    realtime deadline;
+    bit      done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      #(10.0);
+      done = 1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int dest = 0; dest < NUM_DESTS; dest++) begin
+          if (dest_frames[port][dest] < frames_target[port][dest]) begin
+            done = 0;
+          end
+        end
+      end
+      if (!done && $realtime > deadline) begin
+        fail($sformatf("%s: credited frames not all sent after %0.0f ns", what, timeout_ns));
+        break;
+      end
+    end while (!done);
+  endtask
+
   // End of run
   task automatic report_and_finish();
     $display("run %s: %0d packets offered, %0d delivered, lost %0d to resets, %0d to admission, %0d to corruption",
@@ -594,8 +679,9 @@ module thermal_tm_tb;
         fail($sformatf("port %0d: %0d cells passed to the port, %0d data frames received",
                        port, cells_out, frames_received[port]));
       end
-      if (link_restarts[port] == 0 && cells_discarded != 0) begin
-        fail($sformatf("port %0d: %0d cells discarded without a port reset", port, cells_discarded));
+      if (link_restarts[port] == 0 && cells_discarded != discards_due[port]) begin
+        fail($sformatf("port %0d: %0d cells discarded, %0d left of packets cut with nothing in flight",
+                       port, cells_discarded, discards_due[port]));
       end
       if (lost_by_port[port] > 40 * link_restarts[port]) begin
         fail($sformatf("port %0d: %0d packets lost to %0d link restarts", port, lost_by_port[port], link_restarts[port]));
@@ -699,9 +785,30 @@ module thermal_tm_tb;
     finish_run(20000.0);
   endtask
 
-  // Port 0 limited by its FIFO space while the other ports churn the free lists
+  // Every destination of every port first held to one or two frames of
+  // fabric room that drains slowly, with traffic to all of them at once, so
+  // that every reservation and every take counts. Then port 0 limited by its
+  // FIFO space while the other ports churn the free lists.
   task automatic run_backpressure();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 1 + (port + dest) % 2;
+        consume_interval[port][dest] = 40;
+      end
+    end
     power_on();
+    for (int index = 0; index < 768; index++) begin
+      send(spread_queue(index), 1 + (index * 23) % 64);
+    end
+    wait_drained(10000.0);
+
+    // A larger room only raises the limits, which the fabric may always do
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 32;
+        consume_interval[port][dest] = 1;
+      end
+    end
     for (int round = 0; round < 8; round++) begin
       send(queue_of(0, 2 * round, round % 4), 2000);
       for (int index = 0; index < 40; index++) begin
@@ -716,7 +823,8 @@ module thermal_tm_tb;
     finish_run(20000.0);
   endtask
 
-  // Bursts to one port while the other banks stay idle
+  // Bursts to one port while the other banks stay idle, then the order of
+  // service on every port
   task automatic run_hot_port();
     int lengths [4] = '{1, 64, 65, 200};
     power_on();
@@ -726,7 +834,67 @@ module thermal_tm_tb;
       end
       wait_drained(5000.0);
     end
+    for (int round = 0; round < 4; round++) begin
+      service_order(round);
+    end
     finish_run(10000.0);
+  endtask
+
+  // While CONTROL.port_enable holds every port back, each port gets a
+  // two-cell packet on every destination in two classes. Once released, a
+  // port must send all cells of the higher class before any of the lower,
+  // and each class in turn over the destinations: 0, 1, ... 15, 0, ...
+  // from wherever it starts.
+  task automatic service_order(int round);
+    int higher [4] = '{3, 2, 1, 3};
+    int lower [4] = '{2, 1, 0, 0};
+    int class_of [2];
+    int index;
+    int frame_dest;
+    int last_dest;
+    apb_write(REG_CONTROL, 32'h0000_0004);
+    for (int dest = 0; dest < NUM_DESTS; dest++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        send(queue_of(port, dest, lower[(port + round) % 4]), 65 + 4 * dest + port);
+        send(queue_of(port, dest, higher[(port + round) % 4]), 128 - 4 * dest - port);
+      end
+    end
+    wait_np_idle();
+    wait_core_cycles(50);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      frame_log[port].delete();
+    end
+    log_frames = 1;
+    apb_write(REG_CONTROL, 32'h0000_0F04);
+    wait_drained(5000.0);
+    log_frames = 0;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      class_of[0] = higher[(port + round) % 4];
+      class_of[1] = lower[(port + round) % 4];
+      if (frame_log[port].size() != 4 * NUM_DESTS) begin
+        fail($sformatf("hot_port: port %0d sent %0d frames of the %0d in its queues",
+                       port, frame_log[port].size(), 4 * NUM_DESTS));
+        continue;
+      end
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int step = 0; step < 2 * NUM_DESTS; step++) begin
+          index = 2 * NUM_DESTS * turn + step;
+          frame_dest = frame_log[port][index][5:2];
+          if (frame_log[port][index][1:0] != class_of[turn]) begin
+            fail($sformatf("hot_port: port %0d sent class %0d as frame %0d while class %0d was due",
+                           port, frame_log[port][index][1:0], index, class_of[turn]));
+            break;
+          end
+          if (step > 0 && frame_dest != (last_dest + 1) % NUM_DESTS) begin
+            fail($sformatf("hot_port: port %0d sent destination %0d after %0d in class %0d",
+                           port, frame_dest, last_dest, class_of[turn]));
+            break;
+          end
+          last_dest = frame_dest;
+        end
+      end
+    end
   endtask
 
   // One queue per port, with four, three, two and one port active, so a
@@ -750,7 +918,71 @@ module thermal_tm_tb;
       end
       wait_drained(8000.0);
     end
+    lowest_rate = 1.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        lone_destination_rate(4'b0101 << pair, dest);
+      end
+    end
+    $display("single_queue: a lone destination got %0.3f cells per cycle at least", lowest_rate);
     finish_run(10000.0);
+  endtask
+
+  // One destination alone on each chosen port, with one-byte cells. A
+  // destination whose credit is three or more can have three picks in flight,
+  // and each reservation lasts nine cycles, so it gets three cells every nine
+  // cycles. From its fourth frame on it must reach 0.27 cells per cycle.
+  task automatic lone_destination_rate(logic [NUM_PORTS-1:0] ports, int dest);
+    localparam int CELLS = 24;
+    localparam int SKIPPED = 4;
+    int unsigned start [NUM_PORTS];
+    realtime     first_time [NUM_PORTS];
+    realtime     last_time [NUM_PORTS];
+    realtime     deadline;
+    bit          done;
+    real         rate;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      start[port] = dest_frames[port][dest];
+    end
+    for (int index = 0; index < CELLS; index++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (ports[port]) begin
+          send(queue_of(port, dest, (dest + port) % 4), 1 + index % 8);
+        end
+      end
+    end
+    deadline = $realtime + 2000.0;
+    do begin
+      @(posedge core_clk);
+      done = 1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (ports[port]) begin
+          if (dest_frames[port][dest] < start[port] + SKIPPED) begin
+            first_time[port] = $realtime;
+          end
+          if (dest_frames[port][dest] < start[port] + CELLS) begin
+            last_time[port] = $realtime;
+            done = 0;
+          end
+        end
+      end
+      if (!done && $realtime > deadline) begin
+        fail($sformatf("single_queue: the cells of destination %0d were not all sent", dest));
+        return;
+      end
+    end while (!done);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (ports[port]) begin
+        rate = real'(CELLS - SKIPPED) * period_ns / (last_time[port] - first_time[port]);
+        if (rate < lowest_rate) begin
+          lowest_rate = rate;
+        end
+        if (rate < 0.27) begin
+          fail($sformatf("single_queue: destination %0d of port %0d alone got %0.3f cells per cycle",
+                         dest, port, rate));
+        end
+      end
+    end
   endtask
 
   // Core reset in the middle of a long packet, then between packets
@@ -874,6 +1106,87 @@ module thermal_tm_tb;
     finish_run(20000.0);
   endtask
 
+  // Room again for the chosen ports, and one-cell packets to them
+  task automatic background_traffic(logic [NUM_PORTS-1:0] ports);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (ports[port]) begin
+        for (int dest = 0; dest < NUM_DESTS; dest++) begin
+          room[port][dest] = 32;
+          consume_interval[port][dest] = 1;
+        end
+      end
+    end
+    for (int index = 0; index < 400; index++) begin
+      if (ports[index % 4]) begin
+        send(spread_queue(index), 1 + index % 8);
+      end
+    end
+  endtask
+
+  // Quiet restarts. With no room in the fabric, each class in turn gets one
+  // frame of room per destination, so every queue of every port holds a packet
+  // cut after its first cell and a whole packet behind it. Class 3 of
+  // destination 9 has a long packet cut instead. The ports then restart with
+  // nothing in flight. Only the cut packets may be lost, the top must discard
+  // exactly their other cells, and the full fabric buffers must get no frame
+  // until room is granted again.
+  task automatic quiet_restarts();
+    localparam int LONG_DEST = 9;
+
+    // The first packet after the core reset is dropped by the design
+    send(queue_of(0, 0, 0), 1);
+    for (int class_id = 0; class_id < 4; class_id++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (class_id == 3 && dest == LONG_DEST) begin
+            send(queue_of(port, dest, class_id), 1200 * (port + 1));
+          end else begin
+            send(queue_of(port, dest, class_id), 129 + (7 * (16 * port + dest + class_id)) % 128);
+          end
+          send(queue_of(port, dest, class_id), 1 + (29 * (16 * port + dest) + 50 * class_id) % 192);
+          frames_target[port][dest] = dest_frames[port][dest] + 1;
+        end
+      end
+      wait_np_idle();
+      wait_core_cycles(100);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int dest = 0; dest < NUM_DESTS; dest++) begin
+          room[port][dest]++;
+        end
+      end
+      wait_dest_frames(2000.0, "reset_tx");
+    end
+
+    // The ports restart one at a time, each while its neighbour's queues are
+    // still cut. Ports 0 to 2 restart once more with nothing cut, and port 3
+    // once more while it still discards. Each port done then carries one-cell
+    // packets, which compete with the next port's discards for the picks.
+    #(200.0);
+    quiet_restart(4'b0001);
+    wait_discards(4'b0001, 3000.0);
+    quiet_restart(4'b0001);
+    background_traffic(4'b0001);
+    quiet_restart(4'b0010);
+    wait_discards(4'b0010, 3000.0);
+    quiet_restart(4'b0010);
+    background_traffic(4'b0010);
+    quiet_restart(4'b0100);
+    wait_discards(4'b0100, 3000.0);
+    quiet_restart(4'b0100);
+    background_traffic(4'b0100);
+    quiet_restart(4'b1000);
+    #(100.0);
+    quiet_restart(4'b1000);
+    wait_discards(4'b1000, 3000.0);
+    background_traffic(4'b1000);
+
+    // A packet for every queue, which must all arrive
+    for (int index = 0; index < NUM_QUEUES; index++) begin
+      send(spread_queue(index), 1 + (37 * index) % 200);
+    end
+    wait_drained(8000.0);
+  endtask
+
   // Transmit reset of port 1, three times. The second follows the link's
   // return at once, inside the same 9,600-byte packet, and destination 3 of
   // the port holds a full fabric buffer at every restart.
@@ -881,11 +1194,20 @@ module thermal_tm_tb;
     int      holds [3] = '{130, 160, 220};
     realtime deadline;
 
-    // Sessions 15, then 1 after the wrap
+    // No room at first, for the quiet restarts. Port 1 goes through sessions
+    // 15 and then 1 after the wrap.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 0;
+        consume_interval[port][dest] = 0;
+      end
+    end
     fabric_session_at_reset[1] = 14;
-    room[1][3] = 2;
-    consume_interval[1][3] = 25;
     power_on();
+    quiet_restarts();
+
+    room[1][3] = 4;
+    consume_interval[1][3] = 25;
     for (int index = 0; index < 700; index++) begin
       send(spread_queue(index), (index % 5 == 0) ? 400 : 65);
       if (index % 4 == 1) begin
@@ -899,8 +1221,10 @@ module thermal_tm_tb;
       if (round != 1) begin
         #(700.0);
       end
-      // The fabric goes on sending the old session's limits for 300 ns
-      ignore_init_until[1] = $realtime + 300.0;
+      // The fabric ignores the init frames that come within 700 ns of the
+      // reset, so the link stays initializing for a while under the old
+      // session's limits
+      ignore_init_until[1] = $realtime + 700.0;
       assert_tx_reset(1);
       repeat (holds[round]) @(negedge fab_tx_clk[1]);
       fab_tx_rst_n[1] = 1;
@@ -986,6 +1310,53 @@ module thermal_tm_tb;
     // Destination 9 held its whole grant through the receive resets
     for (int index = 0; index < 20; index++) begin
       send(queue_of(2, 9, index % 4), 100);
+    end
+    wait_drained(10000.0);
+
+    // The fabrics of the other ports restart one after another under load,
+    // when destination 0 of each has taken more frames in the session than
+    // its room. None of those frames may count against the new session.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      frames_target[port][0] = dest_frames[port][0] + 40;
+    end
+    for (int index = 0; index < 48; index++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (port != 2) begin
+          send(queue_of(port, 0, index % 4), 1 + index);
+        end
+      end
+    end
+    for (int index = 0; index < 600; index++) begin
+      send(spread_queue(index), 65 + (index * 13) % 300);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (port != 2) begin
+        deadline = $realtime + 3000.0;
+        while (dest_frames[port][0] < frames_target[port][0]) begin
+          #(10.0);
+          if ($realtime > deadline) begin
+            fail($sformatf("reset_rx: destination 0 of port %0d did not get its frames", port));
+            break;
+          end
+        end
+        fabric_reset_request[port] = 1;
+        link_restarts[port]++;
+        expected_session[port] = next_session(fabric_session_at_reset[port]);
+        #(150.0);
+      end
+    end
+    deadline = $realtime + 5000.0;
+    while (!(fabric_initialized[0] && fabric_initialized[1] && fabric_initialized[3])) begin
+      #(10.0);
+      if ($realtime > deadline) begin
+        fail("reset_rx: links not initialized again after the fabrics' resets");
+        break;
+      end
+    end
+    for (int index = 0; index < 48; index++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        send(queue_of(port, 0, index % 4), 1 + index);
+      end
     end
     finish_run(20000.0);
   endtask

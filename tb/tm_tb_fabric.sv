@@ -22,6 +22,13 @@ module tm_tb_fabric #(
   // Count frames come every 256 lane cycles, late by at most one full frame
   localparam int COUNT_GAP_LIMIT = 272;
 
+  // Init frames of one session come at least every 64 lane cycles
+  localparam int INIT_GAP_LIMIT = 64;
+
+  // After a transmit reset the link ignores credit messages for 256 core
+  // cycles, 320 lane cycles, before it can choose the session of its init frames
+  localparam int QUIET_LANE_CYCLES = 320;
+
   // Buffer per destination
   int occupancy [NUM_DESTS];
   int received [NUM_DESTS];
@@ -37,6 +44,9 @@ module tm_tb_fabric #(
   longint     frame_start_cycle = 0;
   longint     lane_cycle = 0;
   int         tx_reset_cycles = 0;
+  longint     tx_release_cycle = -1;
+  int         last_init_session = -1;
+  longint     last_init_cycle = -1;
 
   // Link state of the session
   int         expected_sequence = 0;
@@ -158,6 +168,9 @@ module tm_tb_fabric #(
     occupancy[dest]++;
     received[dest] = (received[dest] + 1) & (CREDIT_MOD - 1);
     dest_frames[PORT][dest]++;
+    if (log_frames) begin
+      frame_log[PORT].push_back(queue);
+    end
     if (model_word_next[PORT] < model_word_end[PORT]) begin
       model_frame();
     end else begin
@@ -174,7 +187,21 @@ module tm_tb_fabric #(
         fail($sformatf("port %0d: init frame header byte %0d is %02x", PORT, index, frame[index]));
       end
     end
-    if (old_link || $realtime < ignore_init_until[PORT]) begin
+    if (old_link) begin
+      return;
+    end
+    if (tx_release_cycle >= 0 && frame_start_cycle - tx_release_cycle < QUIET_LANE_CYCLES) begin
+      fail($sformatf("port %0d: first init frame %0d lane cycles after a transmit reset",
+                     PORT, frame_start_cycle - tx_release_cycle));
+    end
+    tx_release_cycle = -1;
+    if (session == last_init_session && frame_start_cycle - last_init_cycle > INIT_GAP_LIMIT) begin
+      fail($sformatf("port %0d: %0d lane cycles between init frames of session %0d",
+                     PORT, frame_start_cycle - last_init_cycle, session));
+    end
+    last_init_session = session;
+    last_init_cycle = frame_start_cycle;
+    if ($realtime < ignore_init_until[PORT]) begin
       return;
     end
     if (fabric_initialized[PORT] && session == fabric_session[PORT]) begin
@@ -284,6 +311,9 @@ module tm_tb_fabric #(
       fail($sformatf("port %0d: reserved header bytes %02x %02x %02x %02x %02x", PORT,
                      frame[3], frame[8], frame[9], frame[10], frame[11]));
     end
+    if (frame[0][7:4] != FRAME_INIT) begin
+      last_init_session = -1;
+    end
     case (frame[0][7:4])
       FRAME_DATA: take_data(old_link);
       FRAME_INIT: take_init(old_link);
@@ -350,10 +380,14 @@ module tm_tb_fabric #(
     if (tx_rst_n !== 1) begin
       in_frame = 0;
       tx_reset_cycles++;
+      last_init_session = -1;
       if (judge_lanes && tx_reset_cycles > 3 && (lane_data !== '0 || lane_frame !== '0 || lane_parity !== '0)) begin
         fail($sformatf("port %0d: lanes not idle during transmit reset", PORT));
       end
     end else begin
+      if (tx_reset_cycles > 0) begin
+        tx_release_cycle = lane_cycle;
+      end
       tx_reset_cycles = 0;
       if (judge_lanes) begin
         lane_cycle_in();

@@ -44,6 +44,7 @@ package tm_tb_pkg;
   localparam logic [1:0] LOSS_NONE = 2'd0;
   localparam logic [1:0] LOSS_RESET = 2'd1;
   localparam logic [1:0] LOSS_ADMISSION = 2'd2;
+  localparam logic [1:0] LOSS_CUT = 2'd3;
 
   typedef struct packed {
     logic [31:0] id;
@@ -151,6 +152,7 @@ package tm_tb_pkg;
   int unsigned packets_lost_reset = 0;
   int unsigned packets_lost_corrupt = 0;
   int unsigned lost_by_port [NUM_PORTS];
+  int unsigned discards_due [NUM_PORTS];
   realtime     last_delivery_time = 0.0;
 
   // Counts since the last core reset, to compare with the registers
@@ -160,6 +162,10 @@ package tm_tb_pkg;
   int unsigned cells_admitted [NUM_PORTS];
   int unsigned cells_lost_admission [NUM_PORTS];
   int unsigned frames_received [NUM_PORTS];
+
+  // Data frames in arrival order, kept while a test asks for them
+  bit          log_frames = 0;
+  logic [7:0]  frame_log [NUM_PORTS][$];
 
   function automatic void settings_default();
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -185,6 +191,7 @@ package tm_tb_pkg;
       fault_in_flight[port] = 0;
       frames_corrupted[port] = 0;
       lost_by_port[port] = 0;
+      discards_due[port] = 0;
       lossy_until[port] = 0.0;
       cells_admitted[port] = 0;
       cells_lost_admission[port] = 0;
@@ -249,6 +256,7 @@ package tm_tb_pkg;
       cells_admitted[port] = 0;
       cells_lost_admission[port] = 0;
       frames_received[port] = 0;
+      discards_due[port] = 0;
       fabric_initialized[port] = 0;
     end
     core_reset_time = $realtime;
@@ -277,6 +285,21 @@ package tm_tb_pkg;
     lossy_until[port] = $realtime + 100.0;
   endfunction
 
+  // Link restart of a port with nothing in flight. Only the packets that the
+  // fabric holds in part are lost, and the top must discard the rest of each.
+  function automatic void link_down_quiet(int port);
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      if (queue[7:6] == port && open_packet[queue]) begin
+        if (open_loss[queue] == LOSS_NONE) begin
+          pending_required--;
+        end
+        open_loss[queue] = LOSS_CUT;
+        discards_due[port] += cells_of(open_length[queue]) - open_offset[queue] / CELL_BYTES;
+      end
+    end
+    fabric_initialized[port] = 0;
+  endfunction
+
   // Init frame accepted: the fabric drops the partial packets of the port
   function automatic void link_init(int port);
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
@@ -287,7 +310,9 @@ package tm_tb_pkg;
           pending_required--;
         end
         packets_lost_reset++;
-        lost_by_port[port]++;
+        if (open_loss[queue] != LOSS_CUT) begin
+          lost_by_port[port]++;
+        end
         open_packet[queue] = 0;
       end
     end
