@@ -43,11 +43,18 @@ set_output_delay {*}$transmit -min 0 $transmit_outputs
 
 # Receive lane and the receive chain
 set receive [at_mean_arrival fab_rx_clk]
-set receive_inputs [get_ports {fab_rx_rst_n fab_rx_data* fab_rx_valid scan_in[2]}]
+set receive_inputs [get_ports {fab_rx_rst_n scan_in[2]}]
 set_input_delay {*}$receive -max 3000 $receive_inputs
 set_input_delay {*}$receive -min 0 $receive_inputs
 set_output_delay {*}$receive -max 3000 [get_ports {scan_out[2]}]
 set_output_delay {*}$receive -min 0 [get_ports {scan_out[2]}]
+
+set lane_inputs [get_ports {fab_rx_data* fab_rx_valid}]
+set_input_delay {*}$receive -max 3000 $lane_inputs
+# The top carries the lane and its clock to these pins on bare nets, so the data can come with
+# the clock at the pin, a whole receive tree (38 ps at FF) ahead of the registers' mean arrival.
+# The early arrival of -50 ps makes hold repair add that delay inside the partition.
+set_input_delay {*}$receive -min -50 $lane_inputs
 
 # Clock domain crossings
 # Shift mode keeps the functional crossings, which stay asynchronous, so they are bounded by one period.

@@ -1,10 +1,5 @@
 # Back end of both levels: clock tree, routing, final database, GDS and the partition's views
 
-# The back end starts from each level's placement. With KEEP_PLACEMENT=1 it takes
-# the placed database as it stands, and the stages before it are not asked for.
-PLACED_tm_port = $(if $(filter 1,$(KEEP_PLACEMENT)),,place-tm_port)
-PLACED_thermal_tm = $(if $(filter 1,$(KEEP_PLACEMENT)),,place-thermal_tm)
-
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL = $(COMMON_TCL) flow/common/corners.tcl
@@ -22,10 +17,8 @@ FLOW_HOOKS = $(CURDIR)/tools/hooks
 
 PORT_BACKEND_ENV = $(PORT_ENV) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SHIFT_SDC=$(SHIFT_SDC_tm_port)
 
-# The top is timed with the routed partition's views
-VIEWS = $(PORT)/views
+# The top is timed with the routed partition's views, one a corner
 TOP_BACKEND_ENV = $(TOP_ENV) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SHIFT_SDC=$(SHIFT_SDC_thermal_tm) \
-  FLOW_BLOCK_LEFS=$(VIEWS)/tm_port.lef FLOW_BLOCK_LIBS=$(VIEWS)/tm_port_slow.lib \
   FLOW_BLOCK_LIBS_SS=$(VIEWS)/tm_port_slow.lib FLOW_BLOCK_LIBS_FF=$(VIEWS)/tm_port_fast.lib
 TOP_VIEW_FILES = $(VIEWS)/tm_port_slow.lib $(VIEWS)/tm_port_fast.lib
 
@@ -39,10 +32,10 @@ EMPTY_CELLS = fake.*
 
 .PHONY: cts-tm_port route-tm_port final-tm_port gds-tm_port views-tm_port checks-tm_port
 .PHONY: cts-thermal_tm route-thermal_tm final-thermal_tm gds-thermal_tm checks-thermal_tm
-.PHONY: backend-tm_port backend-thermal_tm
+.PHONY: backend-tm_port backend-thermal_tm image-tm_port image-thermal_tm doc-images
 
 # Port partition
-cts-tm_port: $(PLACED_tm_port)
+cts-tm_port: place-tm_port
 	@$(STAGE) --name tree --dir $(PORT)/cts \
 	  --inputs $(PORT)/place/tm_port.odb $(SDC_FILES_tm_port) $(BACKEND_TCL) tools/hooks/clock_tree.tcl \
 	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/cts.tcl \
@@ -108,7 +101,7 @@ checks-tm_port: final-tm_port
 backend-tm_port: gds-tm_port views-tm_port checks-tm_port
 
 # Top
-cts-thermal_tm: $(PLACED_thermal_tm) views-tm_port
+cts-thermal_tm: place-thermal_tm views-tm_port
 	@$(STAGE) --name tree --dir $(TOP)/cts \
 	  --inputs $(TOP)/place/thermal_tm.odb $(SDC_FILES_thermal_tm) $(BACKEND_TCL) $(TOP_VIEW_FILES) \
 	    tools/hooks/clock_tree.tcl \
@@ -142,11 +135,11 @@ final-thermal_tm: route-thermal_tm
 
 gds-thermal_tm: final-thermal_tm gds-tm_port
 	@$(STAGE) --name gds --dir $(TOP)/final \
-	  --inputs $(TOP)/final/thermal_tm.def $(PORT)/final/tm_port.gds $(VIEWS)/tm_port.lef \
+	  --inputs $(TOP)/final/thermal_tm.def $(PORT)/final/tm_port.gds $(PORT_LEF) \
 	    flow/common/gds.py \
 	  --outputs $(TOP)/final/thermal_tm.gds \
 	  -- $(PYTHON_KLAYOUT) flow/common/gds.py --def $(TOP)/final/thermal_tm.def --top thermal_tm \
-	    --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(VIEWS)/tm_port.lef \
+	    --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(PORT_LEF) \
 	    --gds $(KIT_GDS) $(PORT)/final/tm_port.gds \
 	    --empty '$(EMPTY_CELLS)' --out $(TOP)/final/thermal_tm.gds
 
@@ -163,3 +156,18 @@ checks-thermal_tm: final-thermal_tm
 	  $(call run_check,$(FLAT_CHECK_ENV),$(corner),$(TOP)/final/clocks_flat_$(corner),scripts/clock_report.tcl);)
 
 backend-thermal_tm: gds-thermal_tm checks-thermal_tm
+
+# Pictures of the routed levels
+IMAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow FLOW_IMAGE_WIDTH=800
+
+image-tm_port: final-tm_port
+	$(IMAGE_ENV) FLOW_DEF=$(PORT)/final/tm_port.def FLOW_IMAGE=$(PORT)/final/tm_port.png \
+	  openroad -exit flow/common/image.tcl > $(PORT)/final/image.log 2>&1
+
+image-thermal_tm: final-thermal_tm
+	$(IMAGE_ENV) FLOW_DEF=$(TOP)/final/thermal_tm.def FLOW_IMAGE=$(TOP)/final/thermal_tm.png \
+	  FLOW_BLOCK_LEFS=$(PORT_LEF) \
+	  openroad -exit flow/common/image.tcl > $(TOP)/final/image.log 2>&1
+
+doc-images: image-tm_port image-thermal_tm
+	cp $(PORT)/final/tm_port.png $(TOP)/final/thermal_tm.png doc/images/

@@ -25,21 +25,23 @@ SDC_FILES_thermal_tm = $(SDC_thermal_tm) $(wildcard constraints/thermal_tm_commo
 
 PORT = $(BUILD)/tm_port
 TOP = $(BUILD)/thermal_tm
+# The top is laid out around the routed partition's outline, pins and slow view
+VIEWS = $(PORT)/views
+PORT_LEF = $(VIEWS)/tm_port.lef
+PORT_SLOW_LIB = $(VIEWS)/tm_port_slow.lib
 PORT_ENV = $(FLOW_ENV) FLOW_LEVEL=tm_port FLOW_SDC=$(SDC_tm_port)
 TOP_ENV = $(FLOW_ENV) FLOW_LEVEL=thermal_tm FLOW_SDC=$(SDC_thermal_tm) \
-  FLOW_BLOCK_LEFS=$(PORT)/abstract/tm_port.lef FLOW_BLOCK_LIBS=$(PORT)/abstract/tm_port_SS.lib
+  FLOW_BLOCK_LEFS=$(PORT_LEF) FLOW_BLOCK_LIBS=$(PORT_SLOW_LIB)
 
-ABSTRACT_CORNERS = SS FF TT
-
-.PHONY: floorplan-tm_port power-tm_port scan-tm_port place-tm_port abstract-tm_port
+.PHONY: floorplan-tm_port power-tm_port scan-tm_port place-tm_port
 .PHONY: floorplan-thermal_tm power-thermal_tm scan-thermal_tm place-thermal_tm
-.PHONY: image-tm_port image-thermal_tm check-floorplan ci-flow
+.PHONY: check-floorplan ci-flow
 
 # Port partition
 floorplan-tm_port: $(NETLIST_tm_port)
 	@$(STAGE) --name floorplan --dir $(PORT)/floorplan \
 	  --inputs $(NETLIST_tm_port) $(SDC_FILES_tm_port) $(COMMON_TCL) \
-	    flow/tm_port/settings.tcl flow/tm_port/floorplan.tcl \
+	    flow/common/pins.tcl flow/tm_port/settings.tcl flow/tm_port/floorplan.tcl \
 	  --outputs $(PORT)/floorplan/tm_port.odb \
 	  -- $(PORT_ENV) FLOW_NETLIST=$(NETLIST_tm_port) FLOW_OUT=$(PORT)/floorplan \
 	    $(PNR) -exit flow/tm_port/floorplan.tcl
@@ -70,23 +72,11 @@ place-tm_port: scan-tm_port
 	  -- $(PORT_ENV) FLOW_IN=$(PORT)/scan FLOW_OUT=$(PORT)/place \
 	    $(PNR) -exit flow/common/place.tcl
 
-# Outline, pins and one timing view a corner, each in a session of its own
-abstract-tm_port: place-tm_port
-	@$(foreach corner,$(ABSTRACT_CORNERS), \
-	  $(STAGE) --name abstract_$(corner) --dir $(PORT)/abstract \
-	    --inputs $(PORT)/place/tm_port.odb $(SDC_FILES_tm_port) $(VIEWS_SDC_tm_port) $(COMMON_TCL) \
-	      flow/tm_port/abstract.tcl \
-	    --outputs $(PORT)/abstract/tm_port_$(corner).lib \
-	      $(if $(filter SS,$(corner)),$(PORT)/abstract/tm_port.lef) \
-	    -- $(PORT_ENV) FLOW_VIEWS_SDC=$(VIEWS_SDC_tm_port) FLOW_CORNER=$(corner) \
-	      FLOW_IN=$(PORT)/place FLOW_OUT=$(PORT)/abstract \
-	      $(PNR) -exit flow/tm_port/abstract.tcl &&) true
-
 # Top
-floorplan-thermal_tm: $(NETLIST_thermal_tm) abstract-tm_port
+floorplan-thermal_tm: $(NETLIST_thermal_tm) views-tm_port
 	@$(STAGE) --name floorplan --dir $(TOP)/floorplan \
 	  --inputs $(NETLIST_thermal_tm) $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
-	    $(PORT)/abstract/tm_port.lef $(PORT)/abstract/tm_port_SS.lib \
+	    flow/common/pins.tcl $(PORT_LEF) $(PORT_SLOW_LIB) \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/floorplan.tcl \
 	  --outputs $(TOP)/floorplan/thermal_tm.odb \
 	  -- $(TOP_ENV) FLOW_NETLIST=$(NETLIST_thermal_tm) FLOW_OUT=$(TOP)/floorplan \
@@ -95,7 +85,7 @@ floorplan-thermal_tm: $(NETLIST_thermal_tm) abstract-tm_port
 power-thermal_tm: floorplan-thermal_tm
 	@$(STAGE) --name power --dir $(TOP)/power \
 	  --inputs $(TOP)/floorplan/thermal_tm.odb $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
-	    $(PORT)/abstract/tm_port_SS.lib \
+	    $(PORT_SLOW_LIB) \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/power.tcl \
 	  --outputs $(TOP)/power/thermal_tm.odb $(TOP)/power/bumps.toml \
 	  -- $(TOP_ENV) FLOW_IN=$(TOP)/floorplan FLOW_OUT=$(TOP)/power \
@@ -104,7 +94,7 @@ power-thermal_tm: floorplan-thermal_tm
 scan-thermal_tm: power-thermal_tm
 	@$(STAGE) --name scan --dir $(TOP)/scan \
 	  --inputs $(TOP)/power/thermal_tm.odb $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
-	    $(PORT)/abstract/tm_port_SS.lib \
+	    $(PORT_SLOW_LIB) \
 	    flow/thermal_tm/settings.tcl flow/common/scan_swap.tcl \
 	  --outputs $(TOP)/scan/thermal_tm.odb \
 	  -- $(TOP_ENV) FLOW_IN=$(TOP)/power FLOW_OUT=$(TOP)/scan \
@@ -113,31 +103,19 @@ scan-thermal_tm: power-thermal_tm
 place-thermal_tm: scan-thermal_tm
 	@$(STAGE) --name place --dir $(TOP)/place \
 	  --inputs $(TOP)/scan/thermal_tm.odb $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
-	    $(PORT)/abstract/tm_port_SS.lib \
+	    $(PORT_SLOW_LIB) \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/capture.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
 	  --outputs $(TOP)/place/thermal_tm.odb $(TOP)/place/thermal_tm.def \
 	    $(TOP)/place/thermal_tm.v $(TOP)/place/scan_chains.txt \
 	  -- $(TOP_ENV) FLOW_IN=$(TOP)/scan FLOW_OUT=$(TOP)/place \
 	    $(PNR) -exit flow/common/place.tcl
 
-# Pictures of the placed levels
-IMAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow FLOW_IMAGE_RESOLUTION=0.1
-
-image-tm_port: place-tm_port
-	$(IMAGE_ENV) FLOW_DEF=$(PORT)/place/tm_port.def FLOW_IMAGE=$(PORT)/place/tm_port.png \
-	  openroad -exit flow/common/image.tcl > $(PORT)/place/image.log 2>&1
-
-image-thermal_tm: place-thermal_tm
-	$(IMAGE_ENV) FLOW_DEF=$(TOP)/place/thermal_tm.def FLOW_IMAGE=$(TOP)/place/thermal_tm.png \
-	  FLOW_BLOCK_LEFS=$(PORT)/abstract/tm_port.lef \
-	  openroad -exit flow/common/image.tcl > $(TOP)/place/image.log 2>&1
-
 # Floorplan and scan targets of the placed levels
 PORT_CHECK = --level tm_port --def $(PORT)/place/tm_port.def \
   --settings flow/tm_port/settings.tcl --chains $(PORT)/place/scan_chains.txt
 TOP_CHECK = --level thermal_tm --def $(TOP)/place/thermal_tm.def \
   --settings flow/thermal_tm/settings.tcl --chains $(TOP)/place/scan_chains.txt \
-  --block-lef $(PORT)/abstract/tm_port.lef
+  --block-lef $(PORT_LEF)
 
 check-floorplan: place-tm_port
 	$(PYTHON) scripts/check_floorplan.py $(PORT_CHECK)

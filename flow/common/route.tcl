@@ -16,50 +16,6 @@ estimate_parasitics -placement
 set scenes [read_constraints_after_tree $repair_skip_ports]
 
 set out $::env(FLOW_OUT)
-set block [ord::get_db_block]
-
-# Pins onto the tracks
-# A pin that misses its layer's tracks breaks the layer's on-grid rule wherever
-# a wire reaches it. Each signal pin shape moves along its edge to the nearest
-# track. Supply pins stay on their straps.
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      set grid [$block findTrackGrid $layer]
-      if {[$layer getDirection] eq "VERTICAL"} {
-        set center [expr {([$box xMin] + [$box xMax]) / 2}]
-        set tracks [$grid getGridX]
-      } else {
-        set center [expr {([$box yMin] + [$box yMax]) / 2}]
-        set tracks [$grid getGridY]
-      }
-      set nearest [lindex $tracks 0]
-      foreach track $tracks {
-        if {abs($track - $center) < abs($nearest - $center)} {
-          set nearest $track
-        }
-      }
-      set offset [expr {$nearest - $center}]
-      if {$offset == 0} {
-        continue
-      }
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      odb::dbBox_destroy $box
-      if {[$layer getDirection] eq "VERTICAL"} {
-        odb::dbBox_create $bpin $layer [expr {$x0 + $offset}] $y0 [expr {$x1 + $offset}] $y1
-      } else {
-        odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $offset}] $x1 [expr {$y1 + $offset}]
-      }
-      incr moved
-    }
-  }
-}
-puts "pins moved onto tracks: $moved"
 
 # Global routing
 # Without -allow_congestion a route that runs out of tracks stops the stage

@@ -228,7 +228,7 @@ proc buffer_tree {block net master fanout} {
     foreach group [split_by_place $loads $fanout] {
       set name "[$net getName]_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set xs {}
       set ys {}
       foreach iterm $group {

@@ -200,7 +200,8 @@ place_pin_row $east_ports east $macro_y [expr {$die_height - $inset}] $side_pin_
 # channel the farthest of them lies about 250 um away.
 set reset_x [expr {$first_x + $partition_width + $channel / 2}]
 set reset_width [expr {[[[ord::get_db_tech] findLayer $edge_pin_layer] getWidth] / double($dbu)}]
-place_pin -pin_name core_rst_n -layer $edge_pin_layer -location [list $reset_x [expr {$pin_depth / 2}]] \
+set reset_location [on_track $edge_pin_layer south [list $reset_x [expr {$pin_depth / 2}]]]
+place_pin -pin_name core_rst_n -layer $edge_pin_layer -location $reset_location \
   -pin_size [list $reset_width $pin_depth]
 
 check_ports_placed

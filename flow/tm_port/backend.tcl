@@ -17,6 +17,7 @@ set lane_scan_buffer BUFx2_ASAP7_75t_L
 set lane_delay_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 }
 
 # Timing repair

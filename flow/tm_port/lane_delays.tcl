@@ -31,7 +31,7 @@ proc build_element {lane masters} {
   foreach master $masters {
     set name ${lane}_clock_delay_$index
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set next [odb::dbNet_create $block $name]
+    set next [odb::dbNet_create $block ${name}_net]
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $next
     $cell setLocation $x [expr {$y + ($index + 1) * $row_height}]

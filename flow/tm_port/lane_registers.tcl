@@ -38,7 +38,7 @@ foreach lane $lane_instances {
       continue
     }
     set buffer [odb::dbInst_create $block $scan_master ${lane}_scan_buffer_$index]
-    set branch_net [odb::dbNet_create $block ${lane}_scan_buffer_$index]
+    set branch_net [odb::dbNet_create $block ${lane}_scan_buffer_${index}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch_net
     foreach iterm $branch {
@@ -75,7 +75,7 @@ foreach lane $lane_instances {
   }
 
   set leaf [odb::dbInst_create $block $leaf_master ${lane}_clock_leaf]
-  set net [odb::dbNet_create $block ${lane}_clock_leaf]
+  set net [odb::dbNet_create $block ${lane}_clock_leaf_net]
   [$leaf findITerm A] connect $root
   [$leaf findITerm Y] connect $net
   foreach iterm $sinks {

@@ -1,15 +1,14 @@
 # Lane registers and port buffers
-# Each transmit lane's output flops, the cells after them and the port buffers
-# are LVT and stand beside their pins, so that data and forwarded clock share
-# the last tree buffer and the unshared part stays short. The cells of each
-# lane clock's delay element keep their flavour but stand beside the pin too.
-# All are fixed after legalization, and keep their masters once the chains
+# Each transmit lane's output flops, the cells after them, the lane clock's gate
+# and the port buffers take the lane flavour and stand beside their pins, so that
+# data and forwarded clock share the last tree buffer and the unshared part stays
+# short. All are fixed after legalization, and keep their masters once the chains
 # are stitched.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-proc lvt_master {master} {
-  set name [regsub {_ASAP7_75t_(R|SL)$} [$master getName] {_ASAP7_75t_L}]
+proc lane_master {master} {
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] _ASAP7_75t_$::lane_flavor]
   return [[ord::get_db] findMaster $name]
 }
 
@@ -50,14 +49,11 @@ foreach port [get_ports {fab_tx_data* fab_tx_frame* fab_tx_parity* fab_tx_lane_c
   set bterm [$block findBTerm [get_full_name $port]]
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set clock_port [string match fab_tx_lane_clk* [$bterm getName]]
   set row 0
   foreach inst [cells_behind $bterm] {
-    if {!$clock_port || $row == 0} {
-      set lvt [lvt_master [$inst getMaster]]
-      if {$lvt ne "NULL" && $lvt ne [$inst getMaster]} {
-        $inst swapMaster $lvt
-      }
+    set master [lane_master [$inst getMaster]]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
     }
     set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
     set y [expr {[$core yMin] + $row * $row_height}]

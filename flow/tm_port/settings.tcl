@@ -42,3 +42,7 @@ set clock_layers M4-M6
 set place_density 0.68
 set port_buffer BUFx3_ASAP7_75t_R
 set place_extra lanes.tcl
+# The lanes' unshared clock and data paths each lose 5% to derates out of a
+# window of 25 ps. SLVT makes each about 20 ps shorter than LVT, with which the
+# window at SS kept under 1 ps either side after routing.
+set lane_flavor SL
