@@ -47,3 +47,41 @@ model = ["macros/fakeram7_2048x39.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "raw core reset into its synchronizer, asserted at once and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_tx_rst_n"]
+to = ["u_tx_reset_sync.stage1", "u_tx_reset_sync.stage2"]
+modes = ["func"]
+reason = "raw transmit reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rx_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2"]
+modes = ["func"]
+reason = "raw receive reset into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_tx_rst_n", "fab_rx_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers so that the tester drives each reset from its pin; the resets are static while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_credit_rx.u_message_fifo.write_gray", "u_credit_rx.u_message_fifo.read_gray", "u_fifo.u_reset_bridge.a_request_n", "u_fifo.u_reset_bridge.b_request_n", "u_fifo.u_reset_bridge.a_report_n", "u_fifo.u_reset_bridge.b_report_n", "u_credit_rx.u_message_fifo.u_reset_bridge.a_request_n", "u_credit_rx.u_message_fifo.u_reset_bridge.b_request_n", "u_credit_rx.u_message_fifo.u_reset_bridge.a_report_n", "u_credit_rx.u_message_fifo.u_reset_bridge.b_report_n", "u_credit_rx.u_link_control.init_request", "u_credit_rx.u_link_control.session"]
+reason = "Gray-coded FIFO pointers, the FIFOs' two-sided reset handshakes, and the link's init request with its session, which is held while the request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_slot[*].slot_value", "u_credit_rx.u_message_fifo.entry"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
