@@ -1,0 +1,10 @@
+run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+r01,8e7bc89,tm_port,synthesis,,,,,,2431,r01_first_synthesis.rst
+r01,8e7bc89,thermal_tm,synthesis,,,,,,32185,r01_first_synthesis.rst
+r02,a31b8e0 (working tree),tm_port,placement,34.9,,,0,,2656,r02_first_placement.rst
+r02,a31b8e0 (working tree),thermal_tm,placement,-265.7,,,0,,6421,r02_first_placement.rst
+r03,db5f794,thermal_tm,placement,-37.4,,9.2,,,7160,r03_top_closure.rst
+r04,d51a07d (working tree),tm_port,final,,0,,0,0,,r04_backend_port.rst
+r05,d51a07d (working tree),thermal_tm,final,48.9,0,5.8,0,0,,r05_backend_top.rst
+r06,0719a36,tm_port,final,50.6,0,2.7,0,0,5015,r06_final_rebuild.rst
+r06,0719a36,thermal_tm,final,27.8,0,9.6,0,0,80747,r06_final_rebuild.rst
