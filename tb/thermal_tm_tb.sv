@@ -1206,8 +1206,12 @@ module thermal_tm_tb;
     power_on();
     quiet_restarts();
 
-    room[1][3] = 4;
-    consume_interval[1][3] = 25;
+    // Destination 3 of port 1 fills its fabric buffer and keeps it full
+    // until the last restart is over
+    consume_interval[1][3] = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(queue_of(1, 3, index % 4), 1 + index);
+    end
     for (int index = 0; index < 700; index++) begin
       send(spread_queue(index), (index % 5 == 0) ? 400 : 65);
       if (index % 4 == 1) begin
@@ -1237,6 +1241,7 @@ module thermal_tm_tb;
         end
       end
     end
+    consume_interval[1][3] = 25;
     finish_run(20000.0);
   endtask
 
