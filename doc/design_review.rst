@@ -81,7 +81,7 @@ also runs a mutant of the model without it, which must fail.
        scan flops and a top-level buffer strip (about 160 ps unshared) even
        10 ps fails at SS. The strip also breaks abutment.
      - high
-     - No strip, partitions abut the south edge, LVT lane flops and port
+     - No strip, partitions abut the south edge, low-threshold (SLVT) lane flops and port
        buffers, and a delay element sized to the mean data delay. The lane
        clocks keep 10 ps each way, because the requirement is a 25 ps window
        and PLL jitter is common to clock and data. The 25 ps stays on all

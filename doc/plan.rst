@@ -887,9 +887,12 @@ either path must stay near 90 ps. 5% OCV on each side costs 2 x 5% x 90 =
 9 ps, 10 ps are kept as margin, and the rest (6 ps) is left for the rise and
 fall difference of the data. With RVT scan flops and two buffers the unshared
 part would be about 160 ps, and 16 ps of OCV plus the margin already exceed the
-window. So the lane flops and port buffers are LVT, no top-level buffer is added
-on these pins, and the delay element is sized to the mean of the rising and
-falling data delays.
+window. So the lane flops and port buffers are of a low threshold, no top-level
+buffer is added on these pins, and the delay element is sized to the mean of
+the rising and falling data delays. With LVT the routed window still came to
+within 1 ps of its edge at SS, so the flow uses SLVT for the lane cells, which
+makes each unshared path about 20 ps shorter (the setting ``lane_flavor`` of
+the partition).
 
 The window is closed at the partition's pins, which are the top's pins. At the
 top the partition's timing view folds each lane's clock tree into its arcs,

@@ -428,7 +428,9 @@ def check_partition(results, design, macros, settings, netlist):
     ordered = all(lanes) and all(lanes[i][1] < lanes[i + 1][0] for i in range(3))
     results.check("lanes 0 to 3 west to east", ordered, str(lanes))
 
-    # Lane registers and port buffers
+    # Lane registers and port buffers, all of the low-threshold flavor the flow sets
+    flavor = settings.get("lane_flavor", "L")
+    suffix = f"_{flavor}"
     far, slow = [], []
     for name, pin in design["pins"].items():
         if not re.fullmatch(r"fab_tx_(data|frame|parity)\[\d+\]", name) or not pin["rect"]:
@@ -439,14 +441,14 @@ def check_partition(results, design, macros, settings, netlist):
             component = design["components"][driver[0]]
             if abs(component["x"] - center[0]) > LANE_REACH or component["y"] - center[1] > LANE_REACH:
                 far.append(driver[0])
-            if not component["master"].endswith("_L"):
+            if not component["master"].endswith(suffix) or flavor not in ("L", "SL"):
                 slow.append(driver[0])
             if "CLK" in macros[component["master"]]["pins"]:
                 break
             pin_name = netlist.single_input(driver[0])
             driver = netlist.driver.get(netlist.net_of.get((driver[0], pin_name))) if pin_name else None
-    results.check(f"lane cells LVT within {LANE_REACH:.0f} um of their pins", not far and not slow,
-                  f"far: {' '.join(far[:3])} not LVT: {' '.join(slow[:3])}")
+    results.check(f"lane cells of flavor {flavor} within {LANE_REACH:.0f} um of their pins", not far and not slow,
+                  f"far: {' '.join(far[:3])} not {flavor}: {' '.join(slow[:3])}")
 
     supplies = {pin["layer"] for pin in design["pins"].values() if pin["supply"]}
     results.check("supply pins for the top", bool(supplies), " ".join(sorted(str(s) for s in supplies)))
