@@ -40,12 +40,12 @@ row says otherwise. Timing rests on the macros' typical-only views, derated by
 | fab_rx_clk insertion | 150 ps | 65.3 to 67.0 ps (SS) | r06 |
 | core_clk flat, top and partitions | 600 ps, 100 ps skew | 333.4 to 371.1 ps, skew 37.7 ps (SS) | r05 |
 | core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 185.0 to 210.9 ps, skew 25.9 ps (SS) | r05 |
-| partition utilization | 58% | 58.5% at placement | CI flow, commit 8e7bc89 |
+| partition utilization | 58% | 58.5% at placement, 65.1% routed | CI flow of commit 8e7bc89; routed layout of r04 |
 | channels between partitions | at most 12 um | 9.9 um | r06 |
 | router violations, antennas | none | 0 and 0 at both levels | r06 |
 | partition size | estimate 21,000 | 12,827 instances at FIFO_DEPTH 7 | r01 |
 | top's own size | estimate 19,000 | 39,778 instances | r03 |
-| SLVT share | at most 35% | not measured on the final netlists | open |
+| SLVT share | at most 35% | 3.4% over the chip | layouts of r04 and r05, `scripts/slvt_share.py` |
 | static IR drop | 2.0% top, 1.0% partition | partition passes in sign-off | open at the top |
 
 ## What is closed and what is open
@@ -64,8 +64,19 @@ control logic at the top). Open, with the sign-off items in `signoff/pending`:
 - RTL freeze is not declared. The partition's coverage is 99.5% of lines and
   97.8% of branches, the top's has not been measured with the final RTL, and
   coverage is not yet part of CI.
-- The flat-timing, SLVT and routed-channel scripts exist but have not been run
-  on the final layout.
+- Flat timing across both levels (`make flat-timing`) does not yet run on the
+  committed functional constraints, whose reset-arc walk `sta` rejects. On a
+  patched copy, on the layouts of r04 and r05, it met every target but one:
+  the raw core reset into the partitions missed its 1,000 ps bound by
+  286.1 ps, because the partitions' own bypass arcs were not disabled. It
+  measured the flat core_clk at 371.9 ps with 37.8 ps of skew at SS, and
+  every lane within 2.0 ps of its clock at the top's pins.
+- The SLVT share measured on the layouts of r04 and r05 is 2.8% in the
+  partition, 4.2% in the top's own cells and 3.4% over the chip, against 35%.
+- The partition is at 58.5% utilization after placement but 65.1% after
+  routing, once the clock tree and about 2,300 hold buffers are in. Whether
+  the 58% target holds at placement or at the end is not settled, and the
+  routed figure is listed as a miss.
 
 ## Building and testing
 
