@@ -107,54 +107,6 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {fab_tx_rst_n_* fab_rx_
 # No hold relation exists to an asynchronous pin
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n fab_tx_rst_n_* fab_rx_rst_n_*}]
 
-# Raw resets past their buffers
-# With test_mode at 0 a raw reset reaches only its synchronizer's asynchronous pins and the
-# partitions' reset pins. Synthesis folds the test-mode bypass mux into complex gates, where
-# the case value no longer blocks the raw reset, and the paths from core_rst_n through them
-# to the synchronous resets would then be held to the reset's bound. The arcs from the
-# reset's buffer tree into those logic gates are disabled, which is what the case analysis
-# means. Registers, partitions and macros keep their checks.
-proc raw_reset_gate_pins {net} {
-  set found {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set library_cell [get_lib_cells -quiet -of_objects $cell]
-    if {$library_cell eq ""} {
-      continue
-    }
-    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend found {*}[raw_reset_gate_pins [get_nets -of_objects $output]]
-      }
-      continue
-    }
-    if {[get_property $library_cell is_sequential] || [get_property $library_cell is_macro] ||
-        [get_property $library_cell is_memory] || [get_property $library_cell is_clock_gate]} {
-      continue
-    }
-    set logic 1
-    foreach output [get_lib_pins -of_objects $library_cell -filter "direction == output"] {
-      if {[get_property $output function] eq ""} {
-        set logic 0
-      }
-    }
-    if {$logic} {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-
-foreach reset {core_rst_n apb_rst_n} {
-    foreach pin [raw_reset_gate_pins [get_nets -of_objects [get_ports $reset]]] {
-        # Arc of the folded bypass mux, which test_mode at 0 blocks in this mode
-        set_disable_timing $pin
-    }
-}
-
 # Clock domain crossings
 # The APB bridge crosses through synchronizers both ways, so its paths are bounded by the core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -685,11 +685,13 @@ the logic behind it is in reset. Each unit of the top takes its reset from a
 register of its own, one cycle after the synchronizer, to keep the reset's
 fan-out off the critical paths.
 
-Synthesis folds each synchronizer's test-mode bypass into complex gates, where
-holding ``test_mode`` at 0 no longer stops timing from following the raw
-reset into the synchronous resets. The functional constraints therefore
-disable the arcs from the raw reset's buffers into logic gates, which is what
-the case analysis means.
+The test-mode bypass of each synchronizer is built from an inverter and an
+AND-OR cell of the kit, which synthesis keeps as they are. Left to synthesis,
+the bypass was folded into the logic behind it, where holding ``test_mode`` at
+0 no longer cut the raw reset off, and timing and the crossings check followed
+the raw reset into thousands of registers. With the kept cells the raw reset
+reaches only the synchronizer's two flops and the bypass cell, whose input the
+case analysis disables.
 
 Each asynchronous FIFO (a port's data FIFO from core to transmit, its credit
 FIFO from receive to core, and the APB bridge) is reset on both sides whenever
