@@ -150,28 +150,23 @@ result [expr {[llength $unclocked] == 0}] [format "every register clocked: %d of
 
 # Worst and total negative slack by capture clock, in ps
 # A path group can hold several clocks, so each clock's endpoints are also searched on their own.
+# Each search frees the paths of the one before, so every result is read before the next search.
 proc clock_slacks {delay} {
-  set worst {}
+  set ::flat_worst {}
   set total {}
   set count {}
   foreach clock [all_clocks] {
     dict set total [get_name $clock] 0.0
     dict set count [get_name $clock] 0
   }
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+  note_worst [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
   foreach clock [all_clocks] {
-    lappend paths {*}[find_timing_paths -path_delay $delay -to $clock -group_path_count 1000 -endpoint_path_count 1]
+    note_worst [find_timing_paths -path_delay $delay -to $clock -group_path_count 1000 -endpoint_path_count 1]
   }
-  foreach path $paths {
-    set clock [path_clock $path]
-    set slack [get_property $path slack]
-    if {[string is double -strict $slack] && (![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0])} {
-      dict set worst $clock [list $slack [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]]
-      if {![dict exists $total $clock]} {
-        dict set total $clock 0.0
-        dict set count $clock 0
-      }
+  dict for {clock entry} $::flat_worst {
+    if {![dict exists $total $clock]} {
+      dict set total $clock 0.0
+      dict set count $clock 0
     }
   }
   foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
@@ -184,7 +179,18 @@ proc clock_slacks {delay} {
     dict set total $clock [expr {[dict get $total $clock] + [get_property $path slack]}]
     dict incr count $clock
   }
-  return [list $worst $total $count]
+  return [list $::flat_worst $total $count]
+}
+
+proc note_worst {paths} {
+  foreach path $paths {
+    set clock [path_clock $path]
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && (![dict exists $::flat_worst $clock] || $slack < [lindex [dict get $::flat_worst $clock] 0])} {
+      dict set ::flat_worst $clock [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 # Capture clock of a path, with paths under set_max_delay kept apart
@@ -198,13 +204,13 @@ proc path_clock {path} {
 }
 
 foreach {check delay} {setup max hold min} {
-  lassign [clock_slacks $delay] worst total count
+  lassign [clock_slacks $delay] worst_by_clock total count
   foreach clock [lsort [dict keys $total]] {
-    if {![dict exists $worst $clock]} {
+    if {![dict exists $worst_by_clock $clock]} {
       lappend lines "      $check $flat_mode $flat_corner $clock: no timed path"
       continue
     }
-    lassign [dict get $worst $clock] slack from to
+    lassign [dict get $worst_by_clock $clock] slack from to
     result [expr {$slack >= 0}] [format "%s %s %s %s: WNS %.1f ps, TNS %.1f ps over %d endpoints%s" \
       $check $flat_mode $flat_corner $clock $slack [dict get $total $clock] [dict get $count $clock] \
       [expr {$slack < 0 ? ", worst from $from to $to" : ""}]]
