@@ -12,7 +12,7 @@ netlist.
 .. image:: ../doc/images/tm_port.png
    :width: 300
 
-The picture was drawn by ``make doc-images`` from the routed DEF of this run.
+The picture was drawn by ``make doc-images`` from the routed layout that r07 signs off.
 
 Pins on tracks
 --------------
@@ -202,7 +202,7 @@ and the antenna check reported 0 violations.
    * - utilization (sign-off, with taps)
      - not recorded
      - 65.1%
-   * - placed utilization (floorplan check)
+   * - placed utilization (floorplan check, LVT lanes)
      - 58.8%
      - 58.5%
 
@@ -214,7 +214,7 @@ count reached``, after 2,964 buffers) and left -1.8 ps at FF, which the route
 stage's repair took up. Most of those buffers hold the scan paths in shift
 mode. The floorplan check still asks for LVT lane cells and fails on the SLVT
 ones (``FAIL lane cells LVT within 5 um of their pins``) until it is brought
-in line. The sign-off run of this layout is in r06.
+in line. The whole sign-off runs are in r07.
 
 Uncommitted changes in the run: ``flow/flow.mk``, ``flow/backend.mk``,
 ``flow/common/route.tcl``, ``flow/common/scan_stitch.tcl``,

@@ -14,7 +14,7 @@ stage is gone. The die grew with the partition to 299.8 by 302.4 um
 .. image:: ../doc/images/thermal_tm.png
    :width: 400
 
-The picture was drawn by ``make doc-images`` from the routed DEF of this run.
+The picture was drawn by ``make doc-images`` from the routed layout that r07 signs off.
 
 Reset pin on its track
 ----------------------
@@ -158,5 +158,4 @@ What failed or was not checked
 
 The previous top was not taken past routing, so its column holds route-stage
 figures. The congestion in the distribution band moves with placement and is
-not yet understood beyond where it lies. The sign-off run of this layout is
-in r06.
+not yet understood beyond where it lies. The whole sign-off runs are in r07.

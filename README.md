@@ -12,13 +12,14 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r05: the link macros in facing pairs around the central
+The routed top of run r07: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
-The design is **not signed off**. Both levels reach GDS. The partition's last
-whole sign-off run, on the layout before the reset-bypass change of r06,
-failed only on mutants, crossings and the run record, and the first two have
-been mended since without a whole run to show it.
+The design is **not signed off**. Both levels reach GDS. On the layout of
+commit 73f3465 (r07), the partition's whole sign-off run gave SIGNOFF OPEN
+with only the run record open, and the top's gave SIGNOFF FAIL on structure,
+crossings, parasitics, electrical and slack, each listed with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -60,7 +61,11 @@ every chain, a four-state reset check, and the per-lane skew table.
 Mutants are caught at both levels (26 of 30 over all modules and 20 of 20 in
 control logic at the top). Open, with the sign-off items in `signoff/pending`:
 
-- The top's full sign-off has not been run on the final layout.
+- The top's whole run (r07) still fails. Unread APB data bits and 74 crossings
+  need entries in its configuration. The lane outputs read through the
+  partition's view miss by up to 11.3 ps, as review R12 foresaw, with the
+  partition's own window and flat timing as the checks that stand in. The
+  abutted south pins have no wire to extract and no buffer at the top.
 - RTL freeze is not declared. The partition's coverage is 99.5% of lines and
   97.8% of branches, the top's has not been measured with the final RTL, and
   coverage is not yet part of CI.
