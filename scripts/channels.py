@@ -7,6 +7,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Results  # noqa: E402
+
 PARTITION_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_LIMIT = 12.0
@@ -59,16 +62,6 @@ def read_def(path):
             "orient": place.group(4) if place else "N",
         }
     return die, rows, components
-
-
-class Results:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, name, ok, detail=""):
-        print(f"{'pass' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
-        if not ok:
-            self.failures += 1
 
 
 def check_partition(results, def_path, macros):
