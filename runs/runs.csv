@@ -8,3 +8,5 @@ r04,d51a07d (working tree),tm_port,final,,0,,0,0,,r04_backend_port.rst
 r05,d51a07d (working tree),thermal_tm,final,48.9,0,5.8,0,0,,r05_backend_top.rst
 r06,0719a36,tm_port,final,50.6,0,2.7,0,0,5015,r06_final_rebuild.rst
 r06,0719a36,thermal_tm,final,27.8,0,9.6,0,0,80747,r06_final_rebuild.rst
+r07,73f3465,tm_port,signoff,50.6,0,2.7,0,0,5015,r07_signoff.rst
+r07,73f3465,thermal_tm,signoff,20.6,0,10.2,25 edges (routed clean),0,89167,r07_signoff.rst

@@ -41,7 +41,7 @@ row says otherwise. Timing rests on the macros' typical-only views, derated by
 | fab_rx_clk insertion | 150 ps | 65.3 to 67.0 ps (SS) | r06 |
 | core_clk flat, top and partitions | 600 ps, 100 ps skew | 333.4 to 371.1 ps, skew 37.7 ps (SS) | r05 |
 | core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 185.0 to 210.9 ps, skew 25.9 ps (SS) | r05 |
-| partition utilization | 58% | 58.5% at placement, 65.1% routed | CI flow of commit 8e7bc89; routed layout of r04 |
+| partition utilization | 58% | 58.5% at placement, 64.8% routed | CI flow of commit 8e7bc89; routed layout of r07, `make floorplan-final` |
 | channels between partitions | at most 12 um | 9.9 um | r06 |
 | router violations, antennas | none | 0 and 0 at both levels | r06 |
 | partition size | estimate 21,000 | 12,827 instances at FIFO_DEPTH 7 | r01 |
@@ -78,7 +78,7 @@ control logic at the top). Open, with the sign-off items in `signoff/pending`:
   every lane within 2.0 ps of its clock at the top's pins.
 - The SLVT share measured on the layouts of r04 and r05 is 2.8% in the
   partition, 4.2% in the top's own cells and 3.4% over the chip, against 35%.
-- The partition is at 58.5% utilization after placement but 65.1% after
+- The partition is at 58.5% utilization after placement but 64.8% after
   routing, once the clock tree and about 2,300 hold buffers are in. Whether
   the 58% target holds at placement or at the end is not settled, and the
   routed figure is listed as a miss.
