@@ -40,8 +40,8 @@ signoff_early() {
 
 step lock signoff lock
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
-step function-top signoff_only signoff/thermal_tm.toml "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" build/signoff/ci_thermal_tm
-step function-port signoff_only signoff/tm_port.toml "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" build/signoff/ci_tm_port
+step function-top signoff_only signoff/thermal_tm.toml "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" build/signoff/ci_thermal_tm
+step function-port signoff_only signoff/tm_port.toml "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" build/signoff/ci_tm_port
 step flow-port make ci-flow
 step equivalence-port make eq-tm_port EQ_NETLIST_tm_port=build/tm_port/place/tm_port.v
 step early-port signoff_early signoff/tm_port.toml build/tm_port/place/tm_port.def build/signoff/early_tm_port
