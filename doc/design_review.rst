@@ -111,8 +111,10 @@ also runs a mutant of the model without it, which must fail.
      - clock tree reports of both levels, the flat-timing script
    * - R12
      - At the top the partition's timing view folds the lane clock tree into
-       its arcs, so derating counts OCV twice and the lane window fails there
-       while it passes in the partition.
+       its arcs. The top then derates the data arc late and the clock arc
+       early with no credit for the tree that they share inside the
+       partition, so the lane window fails there while it passes in the
+       partition.
      - medium
      - The window is closed at the partition's pins, and the flat-timing
        script is the reference at the top.

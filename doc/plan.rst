@@ -898,7 +898,11 @@ the partition).
 
 The window is closed at the partition's pins, which are the top's pins. At the
 top the partition's timing view folds each lane's clock tree into its arcs,
-and derating whole arcs would count OCV twice on a path with a common part.
+and derating whole arcs takes the shared part of the lane clock path as
+unshared. The view writes no derate into its arcs (a view written with 20% of
+derate or none has the same delays as one with 5%), but its early and late
+lane arcs lie about 8 ps apart at SS, and the top's 5% on each arc of about
+160 ps opens another 16 ps.
 The flat-timing script is therefore the reference for the window at the top,
 and a script of ours writes the per-lane skew table at SS and FF for the
 fabric team.
