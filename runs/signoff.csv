@@ -1,0 +1,18 @@
+name,figure,value
+tm_port,bench_line_rate_gbps,225.5
+tm_port,bench_steady_end_ns,9132.4
+tm_port,bench_steady_start_ns,4632.4
+tm_port,cell_area_um2,3223.89
+tm_port,core_area_um2,5015.23
+tm_port,die_area_um2,5171.93
+tm_port,excepted_endpoints,902
+tm_port,exceptions,13
+tm_port,hold_slack_ns,0.001824
+tm_port,max_delays_ns,11.8
+tm_port,multicycles,-1
+tm_port,period_ns,1
+tm_port,power_mw,5.5522
+tm_port,setup_slack_ns,0.004404
+tm_port,synth_cells,12461
+tm_port,timed_endpoints,22069
+tm_port,wire_length_um,82615.1
