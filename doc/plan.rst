@@ -896,14 +896,28 @@ within 1 ps of its edge at SS, so the flow uses SLVT for the lane cells, which
 makes each unshared path about 20 ps shorter (the setting ``lane_flavor`` of
 the partition).
 
+The constraints give each lane's outputs a multicycle of 0 for setup and -1
+for hold. This is the only multicycle setting of the design, and it holds for
+the following reason. The lane flops and the delay element take the same edge
+of ``fab_tx_clk``, so the data launched on edge k leaves with the forwarded
+copy of edge k, and the fabric captures it with that copy. By default the
+timer would check setup against edge k+1, 800 ps later, and hold against edge
+k. A setup multicycle of 0 moves the setup check to edge k, which would move
+the hold check to edge k-1, and the hold multicycle of -1 brings it back to
+edge k. Both checks then compare the data with the edge that it leaves with,
+and the output delays of -25 ps (setup) and +25 ps (hold) state the window
+exactly. The setup check is tighter than the default by a whole period and
+the hold check equals it, so the settings cannot hide a miss. The lane-skew
+script measures the same window from arrival times alone, without the
+exception, at SS and FF.
+
 The window is closed at the partition's pins, which are the top's pins. At the
 top the partition's timing view folds each lane's clock tree into its arcs,
 and derating whole arcs takes the shared part of the lane clock path as
 unshared. The view writes no derate into its arcs (a view written with 20% of
 derate or none has the same delays as one with 5%), but its early and late
 lane arcs lie about 8 ps apart at SS, and the top's 5% on each arc of about
-160 ps opens another 16 ps.
-The flat-timing script is therefore the reference for the window at the top,
+160 ps opens another 16 ps. The flat-timing script is therefore the reference for the window at the top,
 and a script of ours writes the per-lane skew table at SS and FF for the
 fabric team.
 
