@@ -46,6 +46,8 @@ step flow-port make ci-flow
 step equivalence-port make eq-tm_port EQ_NETLIST_tm_port=build/tm_port/place/tm_port.v
 step early-port signoff_early signoff/tm_port.toml build/tm_port/place/tm_port.def build/signoff/early_tm_port
 step synth-top make synth-thermal_tm
+# The top's configuration names the memory views without power groups
+step macro-views make macro-views
 step early-top signoff_early signoff/thermal_tm.toml build/thermal_tm/synth/thermal_tm.synth.v build/signoff/early_thermal_tm
 
 echo
