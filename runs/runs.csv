@@ -10,3 +10,5 @@ r06,0719a36,tm_port,final,50.6,0,2.7,0,0,5015,r06_final_rebuild.rst
 r06,0719a36,thermal_tm,final,27.8,0,9.6,0,0,80747,r06_final_rebuild.rst
 r07,73f3465,tm_port,signoff,50.6,0,2.7,0,0,5015,r07_signoff.rst
 r07,73f3465,thermal_tm,signoff,20.6,0,10.2,25 edges (routed clean),0,89167,r07_signoff.rst
+r08,e911c5c,tm_port,signoff,50.6,0,2.7,0,0,5015,r08_full_signoff.rst
+r08,e911c5c,thermal_tm,signoff,20.6,0,10.2,25 edges (routed clean),0,89167,r08_full_signoff.rst

@@ -12,42 +12,49 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r07: the link macros in facing pairs around the central
+The routed top of run r08: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
-The design is **not signed off**. Both levels reach GDS. On the layout of
-commit 73f3465 (r07), the partition's whole sign-off run gave SIGNOFF OPEN
-with only the run record open, and the top's gave SIGNOFF FAIL on structure,
-crossings, parasitics, electrical and slack, each listed with its figure in
+The design is **not signed off**. Both levels reach GDS. On the layouts that
+commit e911c5c builds (r08), the partition's whole sign-off run gives
+SIGNOFF PASS and the top's gives SIGNOFF OPEN, with its open items in
 `signoff/pending`.
+
+The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`.
+The sign-off runs and the project's own checks of r08 call for no further RTL
+change. From here on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-Layout figures are from the clean rebuild of commit 0719a36 (r06) unless the
-row says otherwise. Timing rests on the macros' typical-only views, derated by
-10%, so the top's figures around the macros are estimates.
+Layout figures are from r08 unless the row says otherwise. Timing rests on the
+macros' typical-only views, derated by 10%, so the top's figures around the
+macros are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s | bench, test=workload |
-| core_clk, partition | 1.0 GHz at SS | setup +50.6 ps, hold +2.7 ps (FF) | r06, flow's extraction |
-| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (worst of all clocks above) | r06 |
-| top, all clocks | as above | setup +27.8 ps (SS), hold +9.6 ps (FF) | r06, flow's extraction |
-| lane data against lane clock at the pins (SLVT lane cells) | within 25 ps, SS and FF | worst -1.1 ps (SS), -2.0 ps (FF) | r06, `scripts/lane_skew.tcl` |
-| lane to lane in one port | within 150 ps | 1.4 ps (SS), 0.5 ps (FF) | r06 |
-| core_clk tree inside the partition | 250 ps, 50 ps skew | 181.7 to 192.1 ps, skew 10.4 ps (SS) | r06, `scripts/clock_report.tcl` |
-| fab_tx_clk tree | 350 ps, 80 ps skew | 109.3 to 112.3 ps, skew 3.0 ps (SS) | r06 |
-| fab_rx_clk insertion | 150 ps | 65.3 to 67.0 ps (SS) | r06 |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 333.4 to 371.1 ps, skew 37.7 ps (SS) | r05 |
-| core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 185.0 to 210.9 ps, skew 25.9 ps (SS) | r05 |
-| partition utilization | 58% | 58.5% at placement, 64.8% routed | CI flow of commit 8e7bc89; routed layout of r07, `make floorplan-final` |
-| channels between partitions | at most 12 um | 9.9 um | r06 |
-| router violations, antennas | none | 0 and 0 at both levels | r06 |
-| partition size | estimate 21,000 | 12,827 instances at FIFO_DEPTH 7 | r01 |
-| top's own size | estimate 19,000 | 39,778 instances | r03 |
-| SLVT share | at most 35% | 3.4% over the chip | layouts of r04 and r05, `scripts/slvt_share.py` |
-| static IR drop | 2.0% top, 1.0% partition | partition passes in sign-off | open at the top |
+| core_clk, partition | 1.0 GHz at SS | setup +4.4 ps (lane window, SS), hold +1.8 ps (FF) | r08, sign-off |
+| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (worst of all clocks above) | r08, sign-off |
+| top, all clocks, flat across both levels | as above | setup +24.8 ps (SS), hold +2.2 ps (FF) | r08, `make flat-timing` |
+| top, sign-off through the partition's views | as above | met but for the lane outputs, -11.3 ps (review R12) | r08, sign-off |
+| lane data against lane clock at the pins (SLVT lane cells) | within 25 ps, SS and FF | -1.8 to +0.6 ps, window slack at least +4.1 ps | r08, `make flat-timing` |
+| lane to lane in one port | within 150 ps | 1.4 ps (SS), 0.5 ps (FF) | r08 |
+| core_clk tree inside the partition | 250 ps, 50 ps skew | 181.7 to 192.1 ps, skew 10.4 ps (SS) | r08, `scripts/clock_report.tcl` |
+| fab_tx_clk tree | 350 ps, 80 ps skew | 109.3 to 112.3 ps, skew 3.0 ps (SS) | r08 |
+| fab_rx_clk insertion | 150 ps | 65.3 to 67.0 ps (SS) | r08 |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 404.8 to 430.9 ps, skew 26.1 ps (SS) | r08, `make flat-timing` |
+| core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 237.8 to 244.0 ps, skew 6.2 ps (SS) | r08 |
+| partition utilization | 58% | 58.5% at placement, 64.8% routed | CI flow; r08, `make floorplan-final` |
+| channels between partitions | at most 12 um | 9.936 um | r08 |
+| router violations, antennas, DRC | none | 0 at both levels | r08, sign-off |
+| partition size | estimate 21,000 | 12,461 instances at FIFO_DEPTH 7 | r08, sign-off |
+| top's own size | estimate 19,000 | 39,123 instances at synthesis | r08, sign-off |
+| SLVT share | at most 35% | 3.1% over the chip | r08, `make slvt-share` |
+| static IR drop | 2.0% top, 1.0% partition | 0.86% top, 0.30% partition | r08, sign-off |
+| power | no target | 98.0 mW, 73.3 mW of it in memories and partitions | r08, sign-off |
+| coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% | r08, sign-off |
 
 ## What is closed and what is open
 
@@ -56,32 +63,31 @@ Closed: the specification with its review table (`doc/`), two Murphi models
 the self-checking testbench with twelve runs, constraints for both modes, the
 flow from synthesis through scan, placement, clock trees, routing and GDS at
 both levels, the partition's LEF and timing views, a scan-shift simulation of
-every chain, a four-state reset check, and the per-lane skew table.
+every chain, a four-state reset check, the per-lane skew table, flat timing
+across both levels, and the partition's sign-off.
 
-Mutants are caught at both levels (26 of 30 over all modules and 20 of 20 in
-control logic at the top). Open, with the sign-off items in `signoff/pending`:
+Open, each listed in `signoff/pending`:
 
-- The top's whole run (r07) still fails. Unread APB data bits and 74 crossings
-  need entries in its configuration. The lane outputs read through the
-  partition's view miss by up to 11.3 ps, as review R12 foresaw, with the
-  partition's own window and flat timing as the checks that stand in. The
-  abutted south pins have no wire to extract and no buffer at the top.
-- RTL freeze is not declared. The partition's coverage is 99.5% of lines and
-  97.8% of branches, the top's has not been measured with the final RTL, and
-  coverage is not yet part of CI.
-- Flat timing across both levels (`make flat-timing`) has not been run on the
-  final layout. On the layouts of r04 and r05, whose reset bypass was still
-  folded into logic, it met every target but one: the raw core reset into the
-  partitions missed its 1,000 ps bound by 286.1 ps. The bypass is now built
-  from kept cells (r06), which takes that path away, and the constraints no
-  longer disable any reset arcs. It measured the flat core_clk at 371.9 ps with 37.8 ps of skew at SS, and
-  every lane within 2.0 ps of its clock at the top's pins.
-- The SLVT share measured on the layouts of r04 and r05 is 2.8% in the
-  partition, 4.2% in the top's own cells and 3.4% over the chip, against 35%.
-- The partition is at 58.5% utilization after placement but 64.8% after
-  routing, once the clock tree and about 2,300 hold buffers are in. Whether
-  the 58% target holds at placement or at the end is not settled, and the
-  routed figure is listed as a miss.
+- The lane outputs, timed at the top through the partition's view, miss by
+  up to 11.3 ps (review R12). The view's early and late lane arcs lie about
+  8 ps apart and the top derates each by 5% with no credit for the lane clock
+  path that data and clock share inside the partition. The partition's own
+  window (+4.4 ps) and flat timing (+4.1 ps at least) are the reference.
+- Two items of the top stand as faults of the sign-off command ('tool:'
+  rows). Its extraction writes no parasitics for the 348 nets whose fabric
+  port lies on a partition's pin, with no wire between, and its port-buffer
+  item wants a buffer at the top on the 340 fabric ports that each partition
+  buffers inside (review R8). The stand-ins are `make abutted-nets`, which
+  shows that every net left out is such an abutted pin pair, and the
+  partition's own port-buffer item, which passes in its whole run.
+- The routed partition is at 64.8% utilization against 58% (58.5% after
+  placement). Of its 3,428 hold buffers, 2,986 end at a scan input: nearly
+  every link of the location-ordered chains needs one in shift mode at FF.
+
+The multicycle settings of the lane outputs rest on the written argument in
+the plan's section Lane clocks and on the lane-skew script, which measures
+the window without them. The design is not signed off until the top's open
+items close.
 
 ## Building and testing
 
@@ -89,7 +95,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 Python model's tests, the partition's flow through placement with its own
 checks and `scripts/check_floorplan.py`, the equivalence of the placed
 partition netlist with its RTL, and `signoff run --early` at both levels. It
@@ -97,7 +103,8 @@ ends with a line `ci: N passed, N failed`.
 
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
 levels to GDS), `make signoff` (sign-off of both levels and the project's own
-checks), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
+checks: flat timing, scan shift, the four-state reset check, SLVT share,
+utilization and channels, the bump feed points and the abutted nets), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
 `build/handoff`).
 
 The project needs the `signoff` command for sign-off, which only a
