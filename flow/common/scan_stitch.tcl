@@ -73,33 +73,92 @@ proc driving_register {iterm} {
   return ""
 }
 
-# Serpentine order over bands of rows, starting at the north-east corner
-proc serpentine {flops} {
-  set count [llength $flops]
+# Serpentine order over bands of rows, starting at the north-east corner, of
+# points given as {x y value}
+proc serpentine_points {points} {
+  set count [llength $points]
   if {$count == 0} {
     return {}
   }
-  set xs {}
-  set ys {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set top [tcl::mathfunc::max {*}$ys]
   set band [expr {max(1.0, 2.0 * sqrt(double($width) * $height / $count))}]
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y value
     set row [expr {int(($top - $y) / $band)}]
     set along [expr {$row % 2 == 0 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row $along $value]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc serpentine {flops} {
+  set points {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+  return [serpentine_points $points]
+}
+
+# Clock gate that a register's clock pin is reached from, or "" for the
+# ungated tree
+proc clock_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Serpentine order that keeps the flops behind one clock gate together. A link
+# between two gated branches meets their skew, and at FF in shift mode nearly
+# every such link needed a hold buffer, where links within a branch needed none.
+# Groups follow the serpentine of their centres.
+proc gated_serpentine {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+      [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $gate]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach gate [serpentine_points $centres] {
+    lappend ordered {*}[serpentine [dict get $groups $gate]]
   }
   return $ordered
 }
@@ -291,7 +350,7 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
       lappend column [lindex $entry 1]
     }
     incr first $share
-    set ordered [serpentine $column]
+    set ordered [gated_serpentine $column]
 
     # A chain must not end on the first stage of a synchronizer, nor on a
     # flop fixed beside its pin, whose output the wire to scan_out would load.
