@@ -786,6 +786,15 @@ each from its pin, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` makes
 the reset synchronizers pass their reset pins through and opens the clock
 gates. Port timing in ``shift`` is 3 ns in and out.
 
+The flow swaps every flop for its scan twin and stitches one chain for each
+clock of the partition (three). The top has three core_clk chains and one
+apb_clk chain of its own, beside the partitions' twelve, sixteen in all.
+Chains follow a serpentine over the placed flops, and the
+flops behind one clock gate stay together. A link between two gated branches
+meets their skew, so at FF in shift mode nearly every such link needed a hold
+buffer, while links inside a branch needed none. No chain ends on a
+synchronizer's first stage.
+
 Floorplan
 =========
 
