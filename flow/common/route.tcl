@@ -38,6 +38,9 @@ report_scene_slacks $scenes
 # Hold repair on the global routes
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+if {$route_repair_design} {
+  repair_design
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -274,19 +274,28 @@ proc split_by_place {loads size {axis 0}} {
 # by level, until the net drives no more than fanout loads, or one buffer where
 # a port drives it. Repairs leave a port under case analysis as it is, so the
 # tree is built here down to its root.
-proc buffer_tree {block net master fanout} {
+proc buffer_tree {block net master fanout {trunk_master ""}} {
   set level 0
+  set trunk {}
   while {1} {
     set driver [$net getFirstOutput]
     set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
     set limit [expr {$driver eq "NULL" ? 1 : $fanout}]
     if {[llength $loads] <= $limit} {
+      foreach buffer $trunk {
+        $buffer setDoNotTouch 1
+      }
       return
     }
     set index 0
     foreach group [split_by_place $loads $fanout] {
       set name "[$net getName]_tree_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
+      if {$level > 0 && $trunk_master ne ""} {
+        set buffer [odb::dbInst_create $block $trunk_master $name]
+        lappend trunk $buffer
+      } else {
+        set buffer [odb::dbInst_create $block $master $name]
+      }
       set branch [odb::dbNet_create $block ${name}_net]
       set xs {}
       set ys {}
@@ -388,5 +397,12 @@ if {[dict size $domains] > 0} {
 # Scan enable tree
 set scan_enable [scan_input_net $block scan_en]
 $scan_enable setDoNotTouch 0
-buffer_tree $block $scan_enable [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout
+# Above the leaves the tree spans the die. Repairs skip a net under case
+# analysis and may shrink its buffers, so a level can take a strong buffer that
+# they keep.
+set trunk_master ""
+if {[info exists scan_enable_trunk_buffer]} {
+  set trunk_master [[ord::get_db] findMaster $scan_enable_trunk_buffer]
+}
+buffer_tree $block $scan_enable [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout $trunk_master
 global_connect

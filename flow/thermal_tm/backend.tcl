@@ -10,6 +10,10 @@ set cts_after_tree {}
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+# The raw core reset runs from the east edge to the synchronizer and the four
+# partitions, and the hold repair left its driver too weak for the slew limit
+# at sign-off. Slew is repaired once more on the global routes.
+set route_repair_design 1
 # The lane ports are timed against generated clocks, whose latency mixes the
 # corners in a session that holds both. Their nets run straight to the
 # partitions' pins, so the repair at both corners leaves them to the

@@ -53,6 +53,7 @@ set bump_pad 16.0
 # Scan
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_chains {
   12 core_clk
   13 core_clk

@@ -23,6 +23,7 @@ set lane_delay_cells {
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+set route_repair_design 0
 # The lane ports are timed against generated clocks, whose latency mixes the
 # corners in a session that holds both. Their cells and nets are fixed, so the
 # repair at both corners leaves them to the one-corner checks.
