@@ -12,49 +12,49 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r08: the link macros in facing pairs around the central
+The routed top of run r09: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. Both levels reach GDS. On the layouts that
-commit e911c5c builds (r08), the partition's whole sign-off run gives
+commit d3c20c4 builds (r09), the partition's whole sign-off run gives
 SIGNOFF PASS and the top's gives SIGNOFF OPEN, with its open items in
 `signoff/pending`.
 
 The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`.
-The sign-off runs and the project's own checks of r08 call for no further RTL
+The sign-off runs and the project's own checks of r08 and r09 call for no further RTL
 change. From here on, an RTL change needs a reason from a report, a review or
 a failing test, named in its commit.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-Layout figures are from r08 unless the row says otherwise. Timing rests on the
+Layout figures are from r09 unless the row says otherwise. Timing rests on the
 macros' typical-only views, derated by 10%, so the top's figures around the
 macros are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s | bench, test=workload |
-| core_clk, partition | 1.0 GHz at SS | setup +4.4 ps (lane window, SS), hold +1.8 ps (FF) | r08, sign-off |
-| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (worst of all clocks above) | r08, sign-off |
-| top, all clocks, flat across both levels | as above | setup +24.8 ps (SS), hold +2.2 ps (FF) | r08, `make flat-timing` |
-| top, sign-off through the partition's views | as above | met but for the lane outputs, -11.3 ps (review R12) | r08, sign-off |
-| lane data against lane clock at the pins (SLVT lane cells) | within 25 ps, SS and FF | -1.8 to +0.6 ps, window slack at least +4.1 ps | r08, `make flat-timing` |
-| lane to lane in one port | within 150 ps | 1.4 ps (SS), 0.5 ps (FF) | r08 |
-| core_clk tree inside the partition | 250 ps, 50 ps skew | 181.7 to 192.1 ps, skew 10.4 ps (SS) | r08, `scripts/clock_report.tcl` |
-| fab_tx_clk tree | 350 ps, 80 ps skew | 109.3 to 112.3 ps, skew 3.0 ps (SS) | r08 |
-| fab_rx_clk insertion | 150 ps | 65.3 to 67.0 ps (SS) | r08 |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 404.8 to 430.9 ps, skew 26.1 ps (SS) | r08, `make flat-timing` |
-| core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 237.8 to 244.0 ps, skew 6.2 ps (SS) | r08 |
-| partition utilization | 58% | 58.5% at placement, 64.8% routed | CI flow; r08, `make floorplan-final` |
-| channels between partitions | at most 12 um | 9.936 um | r08 |
-| router violations, antennas, DRC | none | 0 at both levels | r08, sign-off |
-| partition size | estimate 21,000 | 12,461 instances at FIFO_DEPTH 7 | r08, sign-off |
-| top's own size | estimate 19,000 | 39,123 instances at synthesis | r08, sign-off |
-| SLVT share | at most 35% | 3.1% over the chip | r08, `make slvt-share` |
-| static IR drop | 2.0% top, 1.0% partition | 0.86% top, 0.30% partition | r08, sign-off |
-| power | no target | 98.0 mW, 73.3 mW of it in memories and partitions | r08, sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% | r08, sign-off |
+| core_clk, partition | 1.0 GHz at SS | setup +4.3 ps (lane window, SS), hold +4.2 ps (SS) | r09, sign-off |
+| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (worst of all clocks above) | r09, sign-off |
+| top, all clocks, flat across both levels | as above | setup +4.3 ps (lane window, SS), core_clk +44.8 ps (SS); hold +3.7 ps (lane window, SS), core_clk +10.2 ps (FF) | r09, `make flat-timing` |
+| top, sign-off through the partition's views | as above | met but for the lane outputs, -11.3 ps setup and -11.7 ps hold (review R12) | r09, sign-off |
+| lane data against lane clock at the pins (SLVT lane cells) | within 25 ps, SS and FF | -2.2 to +0.9 ps, window slack at least +3.7 ps | r09, `make flat-timing` |
+| lane to lane in one port | within 150 ps | 0.6 ps (SS), 0.5 ps (FF) | r09 |
+| core_clk tree inside the partition | 250 ps, 50 ps skew | 164.2 to 171.2 ps, skew 7.0 ps (SS) | r09, `scripts/clock_report.tcl` |
+| fab_tx_clk tree | 350 ps, 80 ps skew | 96.3 to 100.6 ps, skew 4.3 ps (SS) | r09 |
+| fab_rx_clk insertion | 150 ps | 63.3 to 64.6 ps (SS) | r09 |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 339.9 to 367.1 ps, skew 27.2 ps (SS) | r09, `make flat-timing` |
+| core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 191.3 to 199.1 ps, skew 7.9 ps (SS) | r09 |
+| partition utilization | 58% | 58.5% at placement, 60.8% routed | CI flow; r09, `make floorplan-final` |
+| channels between partitions | at most 12 um | 9.936 um | r09 |
+| router violations, antennas, DRC | none | 0 at both levels | r09, sign-off |
+| partition size | estimate 21,000 | 12,461 instances at FIFO_DEPTH 7 | r09, sign-off |
+| top's own size | estimate 19,000 | 39,123 instances at synthesis | r09, sign-off |
+| SLVT share | at most 35% | 3.3% over the chip | r09, `make slvt-share` |
+| static IR drop | 2.0% top, 1.0% partition | 0.82% top, 0.30% partition | r09, sign-off |
+| power | no target | 97.7 mW, 73.2 mW of it in memories and partitions | r09, sign-off |
+| coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% | r09, sign-off |
 
 ## What is closed and what is open
 
@@ -72,7 +72,7 @@ Open, each listed in `signoff/pending`:
   up to 11.3 ps (review R12). The view's early and late lane arcs lie about
   8 ps apart and the top derates each by 5% with no credit for the lane clock
   path that data and clock share inside the partition. The partition's own
-  window (+4.4 ps) and flat timing (+4.1 ps at least) are the reference.
+  window (+4.3 ps) and flat timing (+3.7 ps at least) are the reference.
 - Two items of the top stand as faults of the sign-off command ('tool:'
   rows). Its extraction writes no parasitics for the 348 nets whose fabric
   port lies on a partition's pin, with no wire between, and its port-buffer
@@ -80,9 +80,11 @@ Open, each listed in `signoff/pending`:
   buffers inside (review R8). The stand-ins are `make abutted-nets`, which
   shows that every net left out is such an abutted pin pair, and the
   partition's own port-buffer item, which passes in its whole run.
-- The routed partition is at 64.8% utilization against 58% (58.5% after
-  placement). Of its 3,428 hold buffers, 2,986 end at a scan input: nearly
-  every link of the location-ordered chains needs one in shift mode at FF.
+- The routed partition is at 60.8% utilization against 58% (58.5% after
+  placement). Most of its 602 hold buffers sit behind the `link_data`
+  inputs, whose minimum input delay of 0 ps holds in shift mode too. Keeping
+  each clock gate's flops together in the scan chains took it down from
+  64.8% and 3,428 hold buffers (r09).
 
 The multicycle settings of the lane outputs rest on the written argument in
 the plan's section Lane clocks and on the lane-skew script, which measures
