@@ -100,7 +100,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 Python model's tests, the partition's flow through placement with its own
 checks and `scripts/check_floorplan.py`, the equivalence of the placed
-partition netlist with its RTL, and `signoff run --early` at both levels. It
+partition netlist with its RTL, the memory views without power groups that
+the top's configuration names, and `signoff run --early` at both levels. It
 ends with a line `ci: N passed, N failed`.
 
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
