@@ -1,5 +1,16 @@
 # Scan chains by location, one clock domain each
 
+# The one input pin of a buffer or inverter, or "" for any other cell
+proc only_input {inst} {
+  set inputs {}
+  foreach candidate [$inst getITerms] {
+    if {[$candidate isInputSignal]} {
+      lappend inputs $candidate
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
 # Clock port that a register pin is reached from, through buffers and clock gates
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -24,16 +35,10 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} {
-      set inputs {}
-      foreach candidate [$inst getITerms] {
-        if {[$candidate isInputSignal]} {
-          lappend inputs $candidate
-        }
-      }
-      if {[llength $inputs] != 1} {
+      set iterm [only_input $inst]
+      if {$iterm eq ""} {
         return ""
       }
-      set iterm [lindex $inputs 0]
     }
   }
   return ""
@@ -59,16 +64,10 @@ proc driving_register {iterm} {
     if {[$inst findITerm CLK] ne "NULL"} {
       return $inst
     }
-    set inputs {}
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} {
-        lappend inputs $candidate
-      }
-    }
-    if {[llength $inputs] != 1} {
+    set iterm [only_input $inst]
+    if {$iterm eq ""} {
       return ""
     }
-    set iterm [lindex $inputs 0]
   }
   return ""
 }
@@ -121,16 +120,10 @@ proc clock_gate {iterm} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
-    set inputs {}
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} {
-        lappend inputs $candidate
-      }
-    }
-    if {[llength $inputs] != 1} {
+    set iterm [only_input $inst]
+    if {$iterm eq ""} {
       return ""
     }
-    set iterm [lindex $inputs 0]
   }
   return ""
 }
