@@ -7,4 +7,5 @@ slack, global-route overflow, router violations and area (standard cells at
 synthesis and placement, all placed instances with fill at the final stage),
 with its record. Slack is the flow's own, at the slow corner for setup and the
 fast corner for hold. A blank cell was not recorded by that run. A commit
-marked as working tree had uncommitted changes that its record lists.
+marked as working tree had uncommitted changes that its record lists. A
+stage marked FAIL names the check that ended that run.

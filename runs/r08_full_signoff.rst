@@ -4,7 +4,10 @@ Whole sign-off with the top's configuration complete
 Both levels were built by ``make layout`` from commit e911c5c, whose RTL,
 constraints and flow are those of r07, in an empty build folder. The
 partition then had a whole run with ``--record``, which wrote its figures to
-``runs/signoff.csv``, and a second whole run with the record in place. The
+``runs/signoff.csv`` but ended SIGNOFF FAIL, because the pending row for its
+record no longer covered a failure (``nothing fails under the pending row
+tm_port:record: remove the row``). With the row removed, a second whole run
+compared the record and passed. The
 top's configuration gained the unread APB data bits under ``[[allow]]``, its
 crossings, the memory views without power groups (review R10) and the bump
 feed points, which ``make bumps`` copies from the power stage into
