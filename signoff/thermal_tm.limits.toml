@@ -111,3 +111,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_rate_gbps"
 min = 200.0
+
+# Outline at RTL freeze: 298.080 x 302.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 90140.0

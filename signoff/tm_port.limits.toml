@@ -60,8 +60,10 @@ modes = ["func"]
 input_ns = [0.25, 0.55]
 against = "pin"
 
+# Scan shift mode at the die edge. The core-side ports (link, credit, configuration,
+# status, scan) face the top's own registers and are budgeted from the top's timing.
 [[timing.port]]
-name = ["*"]
+name = ["fab_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
@@ -70,3 +72,8 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline at RTL freeze: 60.048 x 86.130 um, from 58% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 5172.0
