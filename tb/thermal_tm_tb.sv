@@ -500,6 +500,17 @@ module thermal_tm_tb;
     $display("core reset: np_tready rose %0d cycles after release", cycles);
   endtask
 
+  // While the link RAM initializes after a core reset every port is still
+  // flushed by the top, so no link can have left DOWN. Each shows its link
+  // down and no credit message taken since the reset.
+  task automatic expect_links_idle();
+    #(200.0);
+    apb_expect(REG_STATUS, 32'h0000_00F1, 32'h0000_0000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      apb_expect(REG_PORT_STATUS + 4 * port, 32'hFFFF_0001, 32'h0000_0000);
+    end
+  endtask
+
   // Resets
   task automatic assert_core_reset();
     @(negedge core_clk);
@@ -549,7 +560,10 @@ module thermal_tm_tb;
       fab_rx_rst_n[port] = 1;
     end
     release_core_reset();
-    wait_init_done();
+    fork
+      wait_init_done();
+      expect_links_idle();
+    join
     wait_links_up(3000.0);
     #(100.0);
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
@@ -1014,10 +1028,7 @@ module thermal_tm_tb;
     // The APB side may see the core in reset for a few cycles after release
     fork
       wait_init_done();
-      begin
-        #(200.0);
-        apb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0000);
-      end
+      expect_links_idle();
     join
     for (int index = 0; index < 150; index++) begin
       send(spread_queue(index + 7), 33 + index % 64);
@@ -1486,7 +1497,10 @@ module thermal_tm_tb;
     apb_refused(1, REG_CONTROL, 32'h0000_0A06);
     apb_refused(0, REG_FREE_CELLS, '0);
     release_core_reset();
-    wait_init_done();
+    fork
+      wait_init_done();
+      expect_links_idle();
+    join
     wait_links_up(3000.0);
     apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0F04);
     for (int index = 0; index < 100; index++) begin
@@ -1524,6 +1538,83 @@ module thermal_tm_tb;
     finish_run(10000.0);
   endtask
 
+  // Limits of each destination on their own and in a new session. On every
+  // port every other destination is held, with two frames of room that never
+  // drain and more packets waiting, while the others carry traffic and their
+  // limits climb far above. The links then restart with nothing in flight,
+  // and the fabric sends the held destinations' limits of the new session
+  // only 500 ns after its init frame, so until then they have no credit. One
+  // held queue of port 0 has a packet cut after its first cell and a whole
+  // packet behind it. After the restart its skip picks are the only picks
+  // in the block, one every other cycle, and only the cut packet's cells
+  // may be discarded.
+  task automatic run_limits();
+    localparam int HELD_ROOM = 2;
+    localparam int BUSY_ROOM = 48;
+    localparam int BUSY_PACKETS = 12;
+    localparam int CUT_DEST = 6;
+    localparam int CUT_CLASS = 1;
+    bit held [NUM_PORTS][NUM_DESTS];
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        held[port][dest] = (port + dest) % 2 == 0;
+        room[port][dest] = held[port][dest] ? HELD_ROOM : BUSY_ROOM;
+        consume_interval[port][dest] = held[port][dest] ? 0 : 1;
+        frames_target[port][dest] = held[port][dest] ? HELD_ROOM : BUSY_PACKETS;
+      end
+    end
+    power_on();
+
+    // The first packet after the reset is dropped by the design. The cut
+    // packet's first cell takes the last frame of room of its queue.
+    send(queue_of(1, 1, 0), 1);
+    send(queue_of(0, CUT_DEST, CUT_CLASS), 40);
+    send(queue_of(0, CUT_DEST, CUT_CLASS), 150);
+    send(queue_of(0, CUT_DEST, CUT_CLASS), 100);
+    for (int index = 0; index < BUSY_PACKETS; index++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (!held[port][dest]) begin
+            send(queue_of(port, dest, (index + dest) % 4), 1 + (7 * index + 5 * dest + port) % 64);
+          end else if (index < HELD_ROOM + 2 && !(port == 0 && dest == CUT_DEST)) begin
+            send(queue_of(port, dest, (index + port) % 4), 1 + (11 * index + 3 * dest) % 64);
+          end
+        end
+      end
+    end
+    wait_dest_frames(4000.0, "limits");
+    #(300.0);
+
+    // Held destinations keep their room and their waiting packets over the restart
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        late_dests[port][dest] = held[port][dest];
+      end
+    end
+    quiet_restart(4'b1111);
+    #(400.0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        if (held[port][dest] && dest_frames[port][dest] != HELD_ROOM) begin
+          fail($sformatf("limits: held destination %0d of port %0d got %0d frames with room for %0d",
+                         dest, port, dest_frames[port][dest], HELD_ROOM));
+        end
+      end
+    end
+    wait_discards(4'b0001, 2000.0);
+
+    // Room for the held destinations, and every waiting packet must arrive
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      late_dests[port] = '0;
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = BUSY_ROOM;
+        consume_interval[port][dest] = 1;
+      end
+    end
+    finish_run(10000.0);
+  endtask
+
   initial begin
     settings_default();
     void'($value$plusargs("test=%s", test_name));
@@ -1540,6 +1631,7 @@ module thermal_tm_tb;
       "buffer_full": run_buffer_full();
       "apb": run_apb();
       "errors": run_errors();
+      "limits": run_limits();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         report_and_finish();

@@ -29,6 +29,11 @@ module tm_tb_fabric #(
   // cycles, 320 lane cycles, before it can choose the session of its init frames
   localparam int QUIET_LANE_CYCLES = 320;
 
+  // A late destination gets its first limit of a session this long after the
+  // init frame. The limits of the old session go round all destinations in
+  // about 50 ns, so each limit still comes once a microsecond.
+  localparam realtime LATE_LIMIT_NS = 500.0;
+
   // Buffer per destination
   int occupancy [NUM_DESTS];
   int received [NUM_DESTS];
@@ -215,6 +220,11 @@ module tm_tb_fabric #(
     fabric_session[PORT] = session;
     fabric_initialized[PORT] = 1;
     fabric_restarted[PORT] = 0;
+    for (int dest = 0; dest < NUM_DESTS; dest++) begin
+      if (late_dests[PORT][dest]) begin
+        hold_until[dest] = $realtime + LATE_LIMIT_NS;
+      end
+    end
     // Frames still held keep their room, so the new limits start from the free room
     for (int dest = 0; dest < NUM_DESTS; dest++) begin
       received[dest] = 0;
@@ -396,12 +406,13 @@ module tm_tb_fabric #(
   end
 
   // Choose the destination of the next message: one not sent for 400 ns
-  // first, then one whose limit changed, then the next in turn
+  // first, then one whose limit changed, then the next in turn, each only
+  // once its hold is over
   function automatic int next_dest();
     int dest;
     for (int step = 1; step <= NUM_DESTS; step++) begin
       dest = (last_dest + step) % NUM_DESTS;
-      if ($realtime - last_sent[dest] > 400.0) begin
+      if ($realtime - last_sent[dest] > 400.0 && $realtime >= hold_until[dest]) begin
         return dest;
       end
     end

@@ -125,6 +125,7 @@ package tm_tb_pkg;
   int fabric_session_at_reset [NUM_PORTS];
   bit fabric_reset_request [NUM_PORTS];
   realtime ignore_init_until [NUM_PORTS];
+  logic [NUM_DESTS-1:0] late_dests [NUM_PORTS];
 
   // Fabric state that the test reads
   bit judge_lanes = 0;
@@ -184,6 +185,7 @@ package tm_tb_pkg;
       fabric_session_at_reset[port] = 0;
       fabric_reset_request[port] = 0;
       ignore_init_until[port] = 0.0;
+      late_dests[port] = '0;
       fabric_initialized[port] = 0;
       fabric_session[port] = 0;
       fabric_restarted[port] = 0;
