@@ -26,13 +26,15 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] tm_port_common.sdc]
 
 # Core side, towards the top's schedulers and read path
+# Budgets from the top's registers in the distribution band, derived in the plan. The earliest
+# input reaches the pin no sooner than 25 ps after the partition's mean clock at FF.
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {link_valid link_data* link_last link_tag* credit_take credit_take_dest* cfg_link_enable}]
 set core_outputs [get_ports {link_ready link_free credit_level* stat_*}]
-set_input_delay {*}$core -max 300 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max 350 $core_inputs
+set_input_delay {*}$core -min 25 $core_inputs
 set_output_delay {*}$core -max 600 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min -30 $core_outputs
 
 # Fabric transmit lanes, each timed against its own forwarded clock at the pins
 foreach lane {0 1 2 3} {

@@ -22,15 +22,23 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] tm_port_common.sdc]
 
-# Core side and the core chain
+# Core side
+# The same registers of the top as in the functional mode launch and capture these, with the same
+# clock tree and wires, so the budgets are the functional ones (plan, Partition port budgets).
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n link_valid link_data* link_last link_tag* credit_take credit_take_dest* \
-    cfg_link_enable scan_in[0]}]
-set core_outputs [get_ports {link_ready link_free credit_level* stat_* scan_out[0]}]
-set_input_delay {*}$core -max 3000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 3000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set core_inputs [get_ports {link_valid link_data* link_last link_tag* credit_take credit_take_dest* cfg_link_enable}]
+set core_outputs [get_ports {link_ready link_free credit_level* stat_*}]
+set_input_delay {*}$core -max 350 $core_inputs
+set_input_delay {*}$core -min 25 $core_inputs
+set_output_delay {*}$core -max 600 $core_outputs
+set_output_delay {*}$core -min -30 $core_outputs
+
+# The core chain and the raw core reset come from the top's pins on wires, and keep their budget
+set core_pins [get_ports {core_rst_n scan_in[0]}]
+set_input_delay {*}$core -max 3000 $core_pins
+set_input_delay {*}$core -min 0 $core_pins
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
 
 # Transmit lanes and the transmit chain
 set transmit [at_mean_arrival fab_tx_clk]

@@ -209,3 +209,99 @@ also runs a mutant of the model without it, which must fail.
      - The fabric's limit is the frames received plus its free slots.
      - ``make model`` (``mutant_room_ignores_held``), test=reset_tx (a full
        fabric buffer at every restart)
+
+Boundary budgets
+================
+
+The partition's core-side budgets were derived again from the top's
+registers (plan, Partition port budgets). That change was read by a reader
+with no part in it, with only the requirements, the plan and the change, who
+worked a hold path at FF in ``shift`` through ``link_data``, a setup path at
+SS through the distribution band, a hold path from a partition output into
+the top, and what differs in ``shift``. B1 to B9 are the findings, with what
+was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - The minimum of 25 ps rests on the top's link registers being clocked
+       no more than about 6 ps before the partition's mean at FF, which one
+       layout showed and no budget holds. A top register 17 ps early gives
+       16.7 ps at the pin, and a partition signed off with no hold slack at
+       25 ps then misses in the flat design.
+     - high
+     - No top-side budget was added. The top is timed through the
+       partition's view, whose arcs at the link pins carry the partition's
+       own hold requirement, so such a register fails the top's sign-off and
+       is repaired there. The plan now says so.
+     - the top's sign-off timing, the flat-timing script at FF in both modes
+   * - B2
+     - The arithmetic (31.6 ps, not 31.7, and 5.6 ps of skew) and the cell
+       assumed behind the flop, which synthesis need not keep. Without it the
+       floor is 26.0 ps, and the 4 to 6 ps between a block alone and flat
+       then come out of the partition's own hold slack.
+     - medium
+     - The derivation no longer counts a cell behind the flop. The minimum
+       stays at 25 ps and the partition's hold repair keeps 5 ps over it.
+     - the flat-timing script at FF in both modes
+   * - B3
+     - Nothing keeps the link registers RVT. An SLVT flop would bring the
+       earliest arrival to about 19 ps.
+     - medium
+     - None in the flow. The final netlist holds RVT link registers, and a
+       faster one would fail the top's timing through the view, as in B1.
+     - the top's sign-off timing, the flat-timing script
+   * - B4
+     - The maximum of 350 ps keeps 35 ps over one layout's worst input, and
+       the components given for that input did not add up to it.
+     - medium
+     - The plan names the path (the ``link_data[102]`` register of
+       ``u_port0``, an inverter and two small repeaters over about 50 um).
+       The partition keeps 620 ps, which its first registers do not need,
+       and the top's timing through the view holds the rest.
+     - the top's sign-off timing, the flat-timing script at SS
+   * - B5
+     - The outputs' minimum of -30 ps was explained with 40 ps of offset and
+       10 ps of cell and wire, which leaves out the capturing flop's hold
+       time and the hold uncertainty.
+     - low
+     - The plan now gives about 25 ps of offset after those. The partition's
+       outputs leave 50 ps or more after its clock, so the budget costs no
+       buffer.
+     - the partition's sign-off timing, the flat-timing script at FF
+   * - B6
+     - In ``shift`` the chains and the raw core reset keep the top pins'
+       3 ns, although the wire from the east edge to an outer partition adds
+       about 200 ps.
+     - low
+     - None. Both levels count from their own mean clock arrival, and the
+       chain paths take tens of picoseconds of a 10 ns period.
+     - the flat-timing script in ``shift``
+   * - B7
+     - The sign-off configuration names ``scan_in*`` and ``scan_out*`` for the
+       core budget in ``shift``, while the constraints give each chain's pins
+       the budget of its own clock.
+     - low
+     - None. All three chains come from the top's pins with the same 0 to
+       3 ns, and each is timed against the mean arrival of its own clock.
+     - the partition's sign-off constraint check
+   * - B8
+     - What else differs in ``shift``: open clock gates, ``link_ready``
+       gated by the raw reset through the bypass, ``core_rst_n`` at 0 ps.
+     - none
+     - No failing case was found.
+     -
+   * - B9
+     - The budgets' own arithmetic (620 ps, 370 ps, 35 ps over the worst
+       input).
+     - none
+     - No failing case was found.
+     -
+

@@ -641,35 +641,64 @@ Partition port budgets
 ----------------------
 
 The partition is timed alone, so its core-side ports share the 1,000 ps core
-period with the top. The top's link registers and the per-port scheduler logic
-sit in the distribution band next to the partition, and the wire between the
-levels is short.
+period with the top. Each budget counts from the mean clock arrival at the
+partition's registers, and is derived from the top's registers in the
+distribution band that launch or capture the port. The same registers, clock
+tree and wires serve ``shift``, so both modes take the same core-side budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 44
 
    * - ports
-     - budget in ``func``
+     - budget in ``func`` and ``shift``
      - reason
    * - ``link_valid``, ``link_data``, ``link_last``, ``link_tag``,
        ``credit_take``, ``credit_take_dest``, ``cfg_link_enable``
-     - arrive within 300 ps of the core clock edge
-     - Launched by registers in the band. 300 ps covers their clock-to-output
-       delay, the short wire and up to 100 ps of flat core skew, and
-       leaves the partition 1,000 - 300 - 30 = 670 ps to its first register.
+     - arrive 25 ps to 350 ps after the mean clock
+     - Launched by the top's link registers. The partition keeps
+       1,000 - 350 - 30 = 620 ps to its first register.
    * - ``link_ready``, ``link_free``, ``credit_level``, ``stat_*``
-     - valid 600 ps before the edge
+     - valid 600 ps before the next edge, held 30 ps after this one
      - The partition drives them from registers (``link_ready`` and
        ``stat_link_up`` through one gate), which fits in 1,000 - 600 - 30 =
-       370 ps. The top's first registers on them must sit in the band, with
+       370 ps. The top's first registers on them sit in the band, with
        600 ps for the wire and the logic in front of them.
-   * - ``scan_in``, ``scan_out``
-     - 300 ps in the partition, 100 ps at the top's pins
-     - In ``func`` ``scan_en`` is held at 0, ``scan_in`` is static and
-       nothing uses ``scan_out``. The budgets only keep the pins
-       constrained. At the top they are 100 ps, because the chains of the
-       outer partitions run about 250 um to the east edge.
+   * - ``scan_in``, ``scan_out``, ``core_rst_n``
+     - 300 ps in ``func``, 0 to 3 ns in ``shift``
+     - The chains and the raw reset run on wires from the top's own pins, so
+       in ``shift`` they keep the pins' budget. In ``func`` ``scan_en`` is
+       held at 0, ``scan_in`` is static and nothing uses ``scan_out``.
+
+The earliest input comes from a register of the top in the band. In the
+netlist these are RVT scan flops (``SDFHx1`` to ``SDFHx3``), whose clock-to-QN
+at FF is at least 33.3 ps in the kit's tables, 31.6 ps with the early derate.
+At FF the top's registers were clocked at most 5.6 ps before a partition's
+mean (195.6 ps against 201.2 ps for ``u_port1``). That gives 26.0 ps with no
+cell behind the flop, which the budget rounds down to 25 ps. Hold inside a
+block timed alone reads 4 to 6 ps better than in the flat design, so the
+partition's own hold repair keeps a margin of 5 ps over the budget. The flat
+design on the layout of run r09 gave 61.2 ps as the earliest ``link_data``
+arrival at FF, in both modes. With a minimum of 0 ps, hold repair had put 587 of the
+partition's 602 hold buffers behind ``link_data`` to stand in for that delay.
+
+The latest input at SS, on the same layout, came 314.8 ps after the mean.
+It is the link register of ``link_data[102]`` for ``u_port0``, clocked 16 ps
+after the partition's registers, followed by an inverter and two small
+repeaters on about 50 um of wire across the band, which the top's repair left
+small because the path has 700 ps of slack at FF. The maximum of 350 ps keeps
+35 ps over it. The outputs' minimum of -30 ps asks the partition to hold them
+30 ps past the mean, which its registers do by their clock-to-output alone,
+and lets the top's capturing registers be clocked up to about 25 ps after the
+partition's mean at FF, after their hold time and the hold uncertainty.
+
+These budgets rest on the clock offsets between the levels that one layout
+showed, and no budget of the top holds those offsets. What guarantees the flat
+design is that the top is timed through the partition's view, whose arcs at
+the link pins carry the partition's own setup and hold requirements, and that
+the flat-timing script times both layouts together at SS and FF in both
+modes. A top register clocked earlier or later than the derivation assumes
+shows up in those checks and is repaired at the top.
 
 Resets
 ------
@@ -891,19 +920,22 @@ Lane clocks
 -----------
 
 Each lane's data must leave within 25 ps of its forwarded clock at the pins,
-at SS and FF. The lane clock leaves through the ``fab_tx_clk`` tree and a delay
-element that tracks a flop's clock-to-output delay, placed beside the lane's
-flops so that clock and data share the last tree buffer. The unshared part of
-either path must stay near 90 ps. 5% OCV on each side costs 2 x 5% x 90 =
-9 ps, 10 ps are kept as margin, and the rest (6 ps) is left for the rise and
-fall difference of the data. With RVT scan flops and two buffers the unshared
-part would be about 160 ps, and 16 ps of OCV plus the margin already exceed the
-window. So the lane flops and port buffers are of a low threshold, no top-level
-buffer is added on these pins, and the delay element is sized to the mean of
-the rising and falling data delays. With LVT the routed window still came to
-within 1 ps of its edge at SS, so the flow uses SLVT for the lane cells, which
-makes each unshared path about 20 ps shorter (the setting ``lane_flavor`` of
-the partition).
+at SS and FF. Each lane's flops and its clock gate hang on a leaf buffer of
+their own, and the four leaves hang on one buffer beside the ``fab_tx_clk``
+pin, ahead of the rest of the tree. The lane clock leaves through the gate and
+a delay element that tracks a flop's clock-to-output delay, so clock and data
+share the pin buffer and the leaf. The unshared part of either path must stay
+near 90 ps. 5% OCV on each side costs 2 x 5% x 90 = 9 ps, 10 ps are kept as
+margin, and the rest (6 ps) is left for the rise and fall difference of the
+data. With RVT scan flops and two buffers the unshared part would be about
+160 ps, and 16 ps of OCV plus the margin already exceed the window. So the lane
+flops and port buffers are of a low threshold, no top-level buffer is added on
+these pins, and the delay element is sized to the mean of the rising and
+falling data delays. With LVT the routed window still came to within 1 ps of
+its edge at SS, so the flow uses SLVT for the lane cells, which makes each
+unshared path about 20 ps shorter (the setting ``lane_flavor`` of the
+partition). For each lane, the flow also picks the inverter and port buffer
+behind the data pins from a short list, for the widest window.
 
 The constraints give each lane's outputs a multicycle of 0 for setup and -1
 for hold. This is the only multicycle setting of the design, and it holds for

@@ -15,17 +15,31 @@ sdc = ["constraints/tm_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/tm_port_shift.sdc"]
 
-# Core-side link to the top's distribution band: the top's link registers
-# launch within 300 ps, and the partition's outputs are captured in the band
+# Core-side link to the top's distribution band, in both modes: the top's
+# link inputs arrive no sooner than 25 ps and no later than 350 ps after
+# the partition's mean clock arrival, and the partition's outputs are captured
+# in the band, with 600 ps for the wire and logic in front of those registers
 [[timing.port]]
 name = ["link_valid", "link_data*", "link_last", "link_tag*", "credit_take", "credit_take_dest*", "cfg_link_enable"]
-modes = ["func"]
-input_ns = [0.0, 0.3]
+modes = ["func", "shift"]
+input_ns = [0.025, 0.35]
 
 [[timing.port]]
 name = ["link_ready", "link_free", "credit_level*", "stat_*"]
-modes = ["func"]
-output_ns = [0.0, 0.6]
+modes = ["func", "shift"]
+output_ns = [-0.03, 0.6]
+
+# The scan chains and the raw core reset in shift mode come from the top's
+# own pins on wires, and keep those pins' budget
+[[timing.port]]
+name = ["scan_in*", "core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

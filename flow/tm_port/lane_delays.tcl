@@ -4,7 +4,8 @@
 # data edge and hold on the earliest, so the lane clock is put midway between
 # them: of the chains of one or two cells from backend.tcl, the one that gives
 # the most even setup and hold slack at the lane's pins, derates included, is
-# kept and fixed beside the gate.
+# kept and fixed beside the gate. Slack is judged as the top reads it
+# through the timing view, with no credit for the shared clock path.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc lane_ports {index} {
@@ -84,6 +85,7 @@ proc window_slacks {ports} {
   return $slacks
 }
 
+set sta_crpr_enabled 0
 set lane_index 0
 set elements {}
 foreach lane $lane_instances {
@@ -106,6 +108,8 @@ foreach lane $lane_instances {
   lappend elements {*}[build_element $lane $best]
   incr lane_index
 }
+
+set sta_crpr_enabled 1
 
 detailed_placement
 foreach cell $elements {

@@ -55,8 +55,9 @@ puts "lane scan branches buffered: $index"
 
 # Lane leaves
 # Each lane's registers and its clock gate hang on a leaf buffer of their own
-# beside the lane's flops, so that data and forwarded clock share the last
-# buffer of the tree. The buffer is fixed and kept, and the tree is built above it.
+# beside the lane's flops, so that data and forwarded clock share it. The
+# buffer is fixed and kept, which keeps the lane sinks out of the tree, and
+# moves ahead of the tree once that is built.
 set leaf_master [[ord::get_db] findMaster $lane_leaf_buffer]
 foreach lane $lane_instances {
   set gate [$block findInst $lane.$lane_gate]

@@ -29,7 +29,7 @@ set strap_m6_offset 1.08
 
 # Scan
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
+set scan_enable_fanout 48
 set scan_chains {
   0 core_clk
   1 fab_tx_clk
