@@ -30,8 +30,8 @@ KIT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM)/lef/fakeram7_2048x39.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 EMPTY_CELLS = fake.*
 
-.PHONY: cts-tm_port route-tm_port final-tm_port gds-tm_port views-tm_port checks-tm_port
-.PHONY: cts-thermal_tm route-thermal_tm final-thermal_tm gds-thermal_tm checks-thermal_tm
+.PHONY: cts-tm_port route-tm_port eco-tm_port final-tm_port gds-tm_port views-tm_port checks-tm_port
+.PHONY: cts-thermal_tm route-thermal_tm eco-thermal_tm final-thermal_tm gds-thermal_tm checks-thermal_tm
 .PHONY: backend-tm_port backend-thermal_tm image-tm_port image-thermal_tm doc-images
 
 # Port partition
@@ -39,7 +39,7 @@ cts-tm_port: place-tm_port
 	@$(STAGE) --name tree --dir $(PORT)/cts \
 	  --inputs $(PORT)/place/tm_port.odb $(SDC_FILES_tm_port) $(BACKEND_TCL) tools/hooks/clock_tree.tcl \
 	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/cts.tcl \
-	    flow/tm_port/lane_registers.tcl flow/tm_port/lane_delays.tcl \
+	    flow/tm_port/lane_registers.tcl flow/tm_port/lane_root.tcl flow/tm_port/lane_data.tcl flow/tm_port/lane_delays.tcl \
 	  --outputs $(PORT)/cts/tm_port.tree.odb \
 	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/place FLOW_OUT=$(PORT)/cts \
 	    $(PNR) -exit flow/common/cts.tcl
@@ -58,13 +58,22 @@ route-tm_port: cts-tm_port
 	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/cts FLOW_OUT=$(PORT)/route \
 	    $(PNR) -exit flow/common/route.tcl
 
-final-tm_port: route-tm_port
-	@$(STAGE) --name final --dir $(PORT)/final \
+# Repair of what still misses on the routed database, a no-op when nothing does
+eco-tm_port: route-tm_port
+	@$(STAGE) --name eco --dir $(PORT)/eco \
 	  --inputs $(PORT)/route/tm_port.odb $(SDC_FILES_tm_port) $(SHIFT_SDC_tm_port) $(BACKEND_TCL) \
+	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/eco.tcl \
+	  --outputs $(PORT)/eco/tm_port.odb \
+	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/route FLOW_OUT=$(PORT)/eco FLOW_PNR=$(PNR) \
+	    $(PNR) -exit flow/common/eco.tcl
+
+final-tm_port: eco-tm_port
+	@$(STAGE) --name final --dir $(PORT)/final \
+	  --inputs $(PORT)/eco/tm_port.odb $(SDC_FILES_tm_port) $(SHIFT_SDC_tm_port) $(BACKEND_TCL) \
 	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/final.tcl \
 	  --outputs $(PORT)/final/tm_port.final.odb $(PORT)/final/tm_port.def \
 	    $(PORT)/final/tm_port.v $(PORT)/final/tm_port.spef \
-	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/route FLOW_OUT=$(PORT)/final \
+	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/eco FLOW_OUT=$(PORT)/final \
 	    $(PNR) -exit flow/common/final.tcl
 
 gds-tm_port: final-tm_port
@@ -124,13 +133,21 @@ route-thermal_tm: cts-thermal_tm
 	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/cts FLOW_OUT=$(TOP)/route \
 	    $(PNR) -exit flow/common/route.tcl
 
-final-thermal_tm: route-thermal_tm
-	@$(STAGE) --name final --dir $(TOP)/final \
+eco-thermal_tm: route-thermal_tm
+	@$(STAGE) --name eco --dir $(TOP)/eco \
 	  --inputs $(TOP)/route/thermal_tm.odb $(SDC_FILES_thermal_tm) $(SHIFT_SDC_thermal_tm) $(BACKEND_TCL) $(TOP_VIEW_FILES) \
+	    flow/thermal_tm/settings.tcl flow/thermal_tm/backend.tcl flow/common/eco.tcl \
+	  --outputs $(TOP)/eco/thermal_tm.odb \
+	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/route FLOW_OUT=$(TOP)/eco FLOW_PNR=$(PNR) \
+	    $(PNR) -exit flow/common/eco.tcl
+
+final-thermal_tm: eco-thermal_tm
+	@$(STAGE) --name final --dir $(TOP)/final \
+	  --inputs $(TOP)/eco/thermal_tm.odb $(SDC_FILES_thermal_tm) $(SHIFT_SDC_thermal_tm) $(BACKEND_TCL) $(TOP_VIEW_FILES) \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/backend.tcl flow/common/final.tcl \
 	  --outputs $(TOP)/final/thermal_tm.final.odb $(TOP)/final/thermal_tm.def \
 	    $(TOP)/final/thermal_tm.v $(TOP)/final/thermal_tm.spef \
-	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/route FLOW_OUT=$(TOP)/final \
+	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/eco FLOW_OUT=$(TOP)/final \
 	    $(PNR) -exit flow/common/final.tcl
 
 gds-thermal_tm: final-thermal_tm gds-tm_port

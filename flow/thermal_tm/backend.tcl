@@ -20,6 +20,11 @@ set route_repair_design 1
 # one-corner checks.
 set repair_skip_ports {fab_tx_data_* fab_tx_frame_* fab_tx_parity_*}
 
+# ECO on the routed database
+# Endpoints below these slacks, in ps, are repaired after routing.
+set eco_setup_margin 0
+set eco_hold_margin 0
+
 # Routing
 set route_layer_adjustment 0.25
 set route_bottom_layer M2

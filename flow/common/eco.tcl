@@ -1,0 +1,86 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+set level $::env(FLOW_LEVEL)
+source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(FLOW_DIR)/$level/backend.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
+
+read_corner_libraries {SS FF}
+read_db $::env(FLOW_IN)/$level.odb
+set_dont_use $dont_use_cells
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/common/rc.tcl
+set_propagated_clock [all_clocks]
+set out $::env(FLOW_OUT)
+set spef $out/$level.routed.spef
+
+# Endpoints below the ECO's targets in any scene
+proc eco_misses {scenes} {
+  set misses 0
+  foreach scene $scenes {
+    foreach {delay margin} [list max $::eco_setup_margin min $::eco_hold_margin] {
+      incr misses [llength [find_timing_paths -scenes $scene -path_delay $delay -slack_max [expr {$margin - 1e-3}] \
+        -group_path_count 100000 -endpoint_path_count 1]]
+    }
+  }
+  return $misses
+}
+
+if {!$repair} {
+  # The routed database goes on unchanged unless a repair replaces it
+  write_db $out/$level.odb
+
+  # Extracted as the final stage does. Extraction drops the router's patches
+  # from the database in memory, so a repair runs in a session of its own.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  set scenes [read_constraints_after_tree $repair_skip_ports]
+  read_spef $spef
+  report_scene_slacks $scenes
+  set misses [eco_misses $scenes]
+  puts "eco: $misses endpoints below target"
+  if {$misses > 0} {
+    exec env FLOW_ECO_REPAIR=1 $::env(FLOW_PNR) -exit [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+
+# Repair on the routed database
+set scenes [read_constraints_after_tree $repair_skip_ports]
+read_spef $spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# Only new and resized cells may move
+remove_fillers
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+set report [open $out/eco_drc.rpt]
+set router_violations [regexp -all {violation type:} [read $report]]
+close $report
+set antenna_faults [check_antennas -report_file $out/eco_antenna.rpt]
+if {$router_violations > 0 || $antenna_faults > 0} {
+  error "eco: $router_violations router violations and $antenna_faults antenna faults left, see $out/eco_drc.rpt"
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $out/$level.odb
+puts "eco: repaired database written, its slack is reported by the final stage"
