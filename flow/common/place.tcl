@@ -34,6 +34,14 @@ foreach bterm [$block getBTerms] {
 # Global placement
 global_placement -timing_driven -virtual_cts -density $place_density
 
+# Density caps steer global placement alone. The placement check counts the
+# taps under a cap as misplaced, so the caps go before legalization.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Port buffers
 buffer_ports -buffer_cell $port_buffer
 foreach script $place_extra {

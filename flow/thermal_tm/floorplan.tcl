@@ -131,6 +131,14 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Distribution band and partition channels
+# The partitions block M1 to M6, so below the macro row only the band carries
+# horizontal wires, and it takes the column's read data to all four ports. A cap
+# on cell density moves other logic out of it, and out of the channels, whose
+# cells can leave only through the band.
+create_blockage -region [list $core_margin 0 [expr {$die_width - $core_margin}] $macro_y] \
+  -max_density $band_density
+
 source $::env(FLOW_DIR)/common/pins.tcl
 set inset [expr {$core_margin + 1.0}]
 

@@ -17,6 +17,9 @@ set pair_channel 12.0
 set pair_gap 4.0
 set central_column 40.0
 set distribution_band 20.0
+# Cell density cap (percent) on the rows below the macro row in global placement.
+# At the placement density the band runs out of horizontal tracks.
+set band_density 25
 set north_band 26.0
 set side_margin 14.0
 
