@@ -51,14 +51,4 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-handoff: layout
-	mkdir -p $(HANDOFF)
-	for level in tm_port thermal_tm; do \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF)/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
-	done
-	cp constraints/tm_port_common.sdc constraints/thermal_tm_common.sdc constraints/tm_port_views.sdc $(HANDOFF)/
-	cp build/tm_port/views/tm_port.lef build/tm_port/views/tm_port_slow.lib \
-	  build/tm_port/views/tm_port_fast.lib build/tm_port/views/tm_port_typical.lib $(HANDOFF)/
-	cp build/tm_port/final/lanes_SS.rpt build/tm_port/final/lanes_FF.rpt $(HANDOFF)/
-	ls -l $(HANDOFF)
+include scripts/handoff.mk

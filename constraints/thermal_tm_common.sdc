@@ -6,7 +6,10 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the drivers out, because the model would count the buffer into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -5,145 +5,354 @@ Thermal-TM integration
 Thermal-TM is one slice of the fabric-side traffic manager, and the chip holds
 sixteen of them. Each slice is a hard block (``thermal_tm``) with four
 instances of its port partition (``tm_port``) along its south edge. These notes
-list what the chip must provide and what it gets. The ports, formats and
+give what the chip must provide and what it gets with the hand-off. Formats and
 registers are specified in the interface document, and the floorplan and
 clocking in the plan.
 
-Clocks and resets
+Ports and budgets
 =================
+
+P is the port number, 0 to 3. Every input is budgeted as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF. Pins on the north
+and south edges are on M5, those on the east and west edges on M6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 60
+   :widths: 16 30 8 12 34
 
-   * - pin
+   * - interface
+     - pins
+     - side
+     - clock
+     - budget in ``func``
+   * - memory controller
+     - ``mc_wr_*``, ``mc_rd_valid``, ``mc_rd_addr``, ``mc_rd_tag``,
+       ``mc_rd_resp_*``
+     - north
+     - ``core_clk``
+     - 650 ps input and output delay
+   * - NP stream
+     - ``np_tdata``, ``np_tkeep``, ``np_tuser``, ``np_tlast``,
+       ``np_tvalid``, ``np_tready``
+     - west
+     - ``core_clk``
+     - 450 ps input delay, 500 ps output delay
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - east
+     - ``apb_clk``
+     - 4 ns input and output delay
+   * - fabric transmit
+     - ``fab_tx_data_P``, ``fab_tx_frame_P``, ``fab_tx_parity_P``,
+       ``fab_tx_lane_clk_P``
+     - south
+     - lane clocks
+     - each bit changes within 25 ps of the rising edge of its lane clock at
+       the pins, at SS and FF, and the four lane clocks of a port lie within
+       150 ps of each other
+   * - fabric receive
+     - ``fab_rx_data_P``, ``fab_rx_valid_P``
+     - south
+     - ``fab_rx_clk_P``
+     - stable from 250 ps before to 250 ps after the rising edge at the pins
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - east
+     - chain clocks
+     - 100 ps input and output delay (static in ``func``)
+
+In ``shift`` every port has 3 ns of input and output delay. The resets are
+asynchronous and have no budget (see Resets).
+
+Clocks
+======
+
+The four input clocks are asynchronous to each other, and the block needs no
+phase relation between them. Hold uncertainty is 10 ps for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 14 44
+
+   * - clock
      - period
+     - side
+     - setup uncertainty
      - source
    * - ``core_clk``
      - 1.0 ns
+     - north, middle
+     - 30 ps
      - chip PLL, shared with the memory controller and the NP port
-   * - ``fab_tx_clk_0`` to ``fab_tx_clk_3``
+   * - ``fab_tx_clk_P``
      - 0.8 ns
+     - south
+     - 25 ps
      - fabric-interface PLL, one per port
-   * - ``fab_rx_clk_0`` to ``fab_rx_clk_3``
+   * - ``fab_rx_clk_P``
      - 0.8 ns
-     - forwarded by the fabric chiplet, one per port
+     - south
+     - 25 ps
+     - forwarded by the fabric chiplet with its credit lane
    * - ``apb_clk``
      - 10 ns
+     - east
+     - 300 ps
      - system APB clock
 
-The clocks are asynchronous to each other, and the block needs no phase
-relation between them. Each domain has an active-low reset
-(``core_rst_n``, ``apb_rst_n``, ``fab_tx_rst_n_P``, ``fab_rx_rst_n_P``), which
-may be asserted asynchronously and is synchronized inside the block. Any reset
-can be applied alone, and the interface document gives the minimum pulse and
-what each does. In scan shift each clock is driven at 100 MHz from its pin.
+The block forwards ``fab_tx_clk_P`` once for each lane on
+``fab_tx_lane_clk_P[L]``, and those outputs keep running whatever the resets
+do. ``fab_tx_clk_P`` enters between lanes 1 and 2 of its port, and
+``fab_rx_clk_P`` east of lane 3.
 
-Placement and pins
-==================
+Resets
+======
 
-The block is rectangular, about 290 um wide and 300 um tall, and routes on M1
-to M7. M8 and M9 carry its power, and the top is fed from a 50 um bump grid on
-M9. The south edge must face the die-to-die I/O column, because the fabric
-lanes leave there.
+Each reset is active low, may be asserted asynchronously, and is released
+through a two-stage synchronizer inside the block. Any reset can be applied
+alone. It must be held low for at least 100 ns with its clock running.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 12 68
 
-   * - side
-     - pins
-   * - north
-     - memory controller (writes on the west half, read data in the middle),
-       ``core_clk``
-   * - west
-     - NP stream
-   * - east
-     - APB, scan, ``test_mode``, ``apb_clk``, ``apb_rst_n`` and the fabric
-       resets
-   * - south
-     - fabric transmit and receive lanes, lane clocks, ``fab_tx_clk_P`` and
-       ``fab_rx_clk_P``, and ``core_rst_n`` in the channel between ``u_port0``
-       and ``u_port1``
+   * - pin
+     - side
+     - what it does at the ports when applied alone
+   * - ``core_rst_n``
+     - south
+     - ``np_tready``, ``mc_wr_valid`` and ``mc_rd_valid`` are low. After the
+       release ``np_tready`` stays low while the link RAM is initialized
+       (about 2,100 core cycles), and the first packet or packet tail that
+       the NP offers after that is dropped. Responses to reads issued before
+       the reset are discarded. Every port's link goes down, so a frame in
+       flight is cut short, and each port initializes its link in a new
+       session once the reset is over. APB accesses complete with
+       ``apb_pslverr``.
+   * - ``apb_rst_n``
+     - east
+     - ``apb_pready`` is low, and an access in flight ends with no answer.
+       The registers keep their values.
+   * - ``fab_tx_rst_n_P``
+     - east
+     - The lanes of port P go idle and its link goes down, to come up again
+       in a new session after the release. The other ports carry on, and the
+       lane clocks keep running.
+   * - ``fab_rx_rst_n_P``
+     - east
+     - Port P ignores its receive lane until ``fab_rx_valid_P`` has been seen
+       low. The link and its credit limits are kept. ``fab_rx_clk_P`` may stop
+       during this reset if the reset stays low for 100 ns after the clock
+       starts again.
 
-Inside the block the port partition is placed four times at R0, abutting the
-south edge, ``u_port0`` in the west. Its fabric pins are the block's fabric
-pins, so their positions come from the partition. The lane pin order is given
-in the interface document (Fabric interface, Lanes and pin order).
+``core_rst_n`` enters in the channel between ``u_port0`` and ``u_port1``,
+from where it reaches all four partitions within one core period.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - at the periods above
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 100 MHz (10 ns), each from its own pin
+
+``test_mode`` makes the reset synchronizers pass their reset pins straight
+through and opens the clock gates, so that a tester controls every register.
+The block has sixteen chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each
+in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - chain
+     - clock
+     - registers
+   * - 3P
+     - ``core_clk``
+     - core side of port P
+   * - 3P + 1
+     - ``fab_tx_clk_P``
+     - transmit side of port P
+   * - 3P + 2
+     - ``fab_rx_clk_P``
+     - receive side of port P
+   * - 12 to 14
+     - ``core_clk``
+     - the top's own
+   * - 15
+     - ``apb_clk``
+     - APB side of the top's register bridge
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. The top's grid runs from rails on
+M1 and M2 through straps on M5, M6 and M7 to a mesh on M8 and M9, with straps
+of 1.6 um on a pitch of 50/7 um (7.143 um) for each net. The M9 straps span
+the block from south to north and are its supply pins. The partitions'
+supply pins are their M6 straps, which the top's M7 straps join from above.
+
+The chip feeds the block from a 50 um bump grid on M9. VDD bumps stand at
+x = 20.7 + 50i um and y = 26.2 + 50j um (i and j from 0 to 5), and VSS bumps
+halfway between them at x = 45.7 + 50i um and y = 51.2 + 50j um (i and j from
+0 to 4). A 16 um pad covers three M9 straps of its net, and the IR drop check
+feeds each bump at three points on each of those straps, 324 points for VDD
+and 225 for VSS (the bump feed points of the sign-off configuration).
+
+The static IR drop must stay within 3% per rail. Because the drops of the two
+levels add, the top has 2.0% and the partition 1.0%.
+
+FIGURE: static IR drop of the top at TT, worst of VDD and VSS, in % (limit 2.0%).
+
+FIGURE: static IR drop inside the partition at TT, worst of VDD and VSS, in % (limit 1.0%).
+
+FIGURE: power of the block at TT on the workload run, in mW.
+
+Placement
+=========
+
+The block is 298.080 um wide and 302.400 um tall and routes on M1 to M7, with
+M8 and M9 kept for power. Its south edge must face the die-to-die I/O column,
+because the fabric lanes leave there. The partitions (60.048 x 86.130 um,
+routed on M1 to M6) are placed at R0 with their south edges on the block's
+south edge, ``u_port0`` in the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - instance
+     - x of the west edge
+     - fabric pins
+   * - ``u_port0``
+     - 13.824 um
+     - port 0
+   * - ``u_port1``
+     - 83.808 um
+     - port 1
+   * - ``u_port2``
+     - 153.792 um
+     - port 2
+   * - ``u_port3``
+     - 223.776 um
+     - port 3
+
+The channels between the partitions are 9.936 um wide, which keeps the
+partitions' origins on the top's track grid. Each partition and each memory
+macro has a halo of 2 um in which no cell row is placed. The partitions'
+fabric pins are the block's fabric pins, with no wire between them, and each
+is buffered inside the partition.
 
 Hand-off views
 ==============
 
-The Makefile builds these views for both levels from the routed databases.
+``make handoff`` writes the views below from the routed layouts into the
+build folder, with a manifest of each file's size and sha256. Timing views are
+of the ``func`` mode, one corner for each session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 46 20
 
-   * - view
+   * - files
      - content
-   * - GDS
-     - merged layout of the block with the partitions
-   * - LEF
-     - abstract of the block and of the partition
-   * - Liberty
-     - timing views at SS and FF
-   * - netlist
-     - routed Verilog netlist with the partition as a module
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+     - corners
+   * - ``thermal_tm.gds``, ``tm_port.gds``
+     - layout, the top's merged with the partition's
+     -
+   * - ``thermal_tm.odb``, ``tm_port.odb``
+     - routed databases
+     -
+   * - ``thermal_tm.lef``, ``tm_port.lef``
+     - abstracts with the outline, pins and blocked layers
+     -
+   * - ``thermal_tm_slow.lib``, ``tm_port_slow.lib``
+     - timing models
+     - SS, 0.63 V, 100 C
+   * - ``thermal_tm_typical.lib``, ``tm_port_typical.lib``
+     - timing models
+     - TT, 0.70 V, 25 C
+   * - ``thermal_tm_fast.lib``, ``tm_port_fast.lib``
+     - timing models
+     - FF, 0.77 V, 0 C
+   * - ``thermal_tm.v``, ``tm_port.v``
+     - routed netlists without taps and fillers. The top instantiates
+       ``tm_port`` four times.
+     -
+   * - ``thermal_tm.spef``, ``tm_port.spef``
+     - extracted parasitics, one file for each level. The partition's file
+       serves every instance (``u_port0`` to ``u_port3``).
+     - all three
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_common.sdc``
+     - constraints of both modes, each sourcing the common file
+     -
+   * - ``lane_table.rst``, ``lanes_SS.rpt``, ``lanes_FF.rpt``
+     - lane table below, and the reports that it was made from
+     - SS, FF
 
-The per-lane skew table at SS and FF goes with these views to the fabric team.
+The kit's extraction rules have a single corner, so each level is extracted
+once and the same parasitics serve SS, TT and FF. The sign-off parasitics are
+no different in this, because sign-off writes one extraction under the names
+of all three corners.
 
-Scan
-====
+Each timing view is written from the routed layout with the level's
+functional constraints, less the port drivers, so that no arc of the model
+holds a driver. The top's views read the partition's view of the same corner.
+Exceptions given with ``-through`` or ``-to`` are left out of the views, which
+can make them tighter than the layout. For the lane window
+the reference is the flat timing and the lane table below, not the lane
+outputs timed through a view (see Open items).
 
-``scan_en`` and ``test_mode`` are 1 in shift, and ``test_mode`` also bypasses
-the reset synchronizers and opens the clock gates. The block has sixteen
-chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each in one clock domain.
+The constraint files take each port budget against the mean clock arrival of
+the layout's registers through the procedure ``at_mean_arrival``, which the
+sign-off environment supplies. A timing session without it must define it,
+and one that returns ``-clock CLOCK`` times the ports against the ideal clock
+edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+Fabric lanes
+============
 
-   * - chain
-     - registers
-   * - 3P
-     - port P, ``core_clk``
-   * - 3P + 1
-     - port P, ``fab_tx_clk_P``
-   * - 3P + 2
-     - port P, ``fab_rx_clk_P``
-   * - 12 to 14
-     - top, ``core_clk``
-   * - 15
-     - top, ``apb_clk``
+Lane L of port P is ``fab_tx_data_P[16L+15:16L]``, ``fab_tx_frame_P[L]``,
+``fab_tx_parity_P[L]`` and ``fab_tx_lane_clk_P[L]``, and the order of these
+pins is given in the interface document (Fabric interface, Lanes and pin
+order). The table below goes to the fabric chiplet team with the views. The
+fabric side of each port must also keep the rules of the interface document
+(Fabric interface, What the fabric must do).
 
-Fabric chiplet
-==============
-
-The fabric side of each port must keep the rules of the interface document
-(Fabric interface, What the fabric must do). Two of them matter most to the
-chiplet's design. Its credit limit for a destination counts only the free
-slots of its buffer, and it must reflect a frame in its credit messages within
-the latency bound given there, because the port's link initialization relies
-on that bound. The fabric may be reset while a link is up. The port sees the
-new session, takes the link down and initializes it again, and packets cut by
-the restart are lost.
+.. include:: lane_table.rst
 
 APB
 ===
 
-The block decodes ``apb_paddr[11:0]`` and takes a 4 KiB window. The chip's
-APB decoder chooses the base address and drives ``apb_psel``. Reading ID
-(offset 0x000) returns 0x544D0001. Accesses during a core reset, and shortly
-after it, complete with ``apb_pslverr``, so software should retry them or wait
-for STATUS.init_done.
+The block decodes ``apb_paddr[11:0]`` and takes a 4 KiB window, whose base
+address the chip's APB decoder chooses. Reading ID (offset 0x000) returns
+0x544D0001. Accesses during a core reset, and shortly after it, complete with
+``apb_pslverr``, so software should retry them or wait for STATUS.init_done.
+The registers are listed in the interface document (APB registers).
 
-Sign-off state
-==============
+Open items
+==========
 
-The block is done when a full run signs off at both levels. The current
-state, with each item still open and its best figure, is given in the README.
+The block is not signed off until a full run passes at both levels. The items
+that are still open, each with the check that stands in for it, are kept in
+the sign-off pending list (``signoff/pending``). Two of them matter to the
+integrator. The lane outputs timed at the top through the partition's view
+miss by about 11 ps, because the view's early and late lane arcs lie about
+8 ps apart and the top's derates give no credit for the lane clock path that
+data and clock share inside the partition (review R12). The lane window measured flat, as in the table above, is the reference.
+Sign-off's own extraction also leaves out the fabric nets that have no wire,
+since each top pin lies on its partition's pin.
