@@ -31,15 +31,15 @@ layout: backend-tm_port backend-thermal_tm
 
 # The partition's whole run must pass before the top's levels check can
 signoff-tm_port: backend-tm_port macro-views
-	$(SIGNOFF) run signoff/tm_port.toml --out build/signoff/tm_port
+	$(SIGNOFF) run signoff/tm_port.toml --record --out build/signoff/tm_port
 
 signoff-thermal_tm: backend-thermal_tm macro-views signoff-tm_port
-	$(SIGNOFF) run signoff/thermal_tm.toml --out build/signoff/thermal_tm
+	$(SIGNOFF) run signoff/thermal_tm.toml --record --out build/signoff/thermal_tm
 
 # Targets the sign-off command does not measure
 own-checks: layout
 	status=0; \
-	for check in scan-shift-tm_port scan-shift-thermal_tm xcheck flat-timing slvt-share floorplan-final bumps-check abutted-nets; do \
+	for check in scan-shift-tm_port scan-shift-thermal_tm xcheck flat-timing lane-table slvt-share floorplan-final bumps-check abutted-nets; do \
 	  $(MAKE) $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

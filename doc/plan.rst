@@ -841,8 +841,11 @@ The die is about 290 um wide and 300 um tall.
        channels between them (4 x 60 + 3 x 10 = 270 um), ``u_port0`` in the
        west
    * - distribution band
-     - about 20 um above the partitions, with the link registers and the
-       per-port scheduler logic
+     - about 20 um above the partitions, with the link registers. The band is
+       the only horizontal path past the partitions and carries the read
+       data to all four, so global placement holds the band and the channels
+       between the partitions to 25% cell density, and the rest of the
+       scheduler logic sits in the central column
    * - link macros
      - one row of eight (20.3 x 166.6 um each) in four facing pairs whose pin
        edges share a channel, with a 40 um central column for the dequeue
@@ -953,14 +956,70 @@ script measures the same window from arrival times alone, without the
 exception, at SS and FF.
 
 The window is closed at the partition's pins, which are the top's pins. At the
-top the partition's timing view folds each lane's clock tree into its arcs,
-and derating whole arcs takes the shared part of the lane clock path as
-unshared. The view writes no derate into its arcs (a view written with 20% of
-derate or none has the same delays as one with 5%), but its early and late
-lane arcs lie about 8 ps apart at SS, and the top's 5% on each arc of about
-160 ps opens another 16 ps. The flat-timing script is therefore the reference for the window at the top,
-and a script of ours writes the per-lane skew table at SS and FF for the
-fabric team.
+top the partition's timing view folds each lane's clock path into its arcs,
+and the top's 5% derate on each whole arc takes the shared part of that path
+as unshared. The view writes no derate into its arcs (a view written with 20%
+of derate or none has the same delays as one with 5%), and no view that the
+flow writes carries a credit for the shared path. On the layout of run r09 the
+worst lane bit's data arc was 171.0 ps and its clock arc 161.4 ps at SS, so
+the derates cost 8.6 + 8.1 = 16.6 ps, where the partition alone gives back
+14.3 ps for the 93 ps that both share. Timing the partition alone without
+that credit gives -10.0 ps of setup and -10.5 ps of hold slack, against -11.3
+and -11.7 ps in the top's sign-off, so the derate on shared delay explains all
+of the miss but a 1.3 ps difference in the pin's edge rate.
+
+Each picosecond of shared path costs 0.1 ps of the window through the view,
+so the lane clocks now leave the tree ahead of its first stage, which made the
+shared part two buffers (about 52 ps at SS) instead of three stages and a leaf
+(93 ps). Three layouts were timed at the top through their views, on the
+previous top layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - lane clock structure
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - tree of three stages and a leaf (run r09)
+     - -13.2 / -13.7 ps
+     - -5.4 / -6.7 ps
+     - -0.9 / -2.4 ps
+   * - leaves on the pin's own net
+     - -9.2 / -9.1 ps
+     - -1.4 / -3.1 ps
+     - +2.5 / +0.3 ps
+   * - one buffer at the pin for the leaves and the tree
+     - -4.9 / -5.0 ps
+     - +0.8 / -1.1 ps
+     - +3.9 / +1.4 ps
+   * - that buffer in place of the tree's root (kept)
+     - -7.3 / -7.1 ps
+     - -0.7 / -2.4 ps
+     - +2.9 / +0.5 ps
+
+With the leaves on the pin's net the pin carried 18.4 fF, and the edge of
+77 ps that the top's port driver then gave stretches the view's data arcs by
+more than its clock arcs. One buffer at the pin keeps that load off it. In the
+third structure the rest of the tree hung one stage behind that buffer, its
+registers' mean arrival moved 20 ps later, and the lane outputs missed their
+hold in ``shift`` by 10.6 ps, because that budget counts from the mean. The
+kept structure puts the buffer in the root's place, which gives back that
+stage and leaves 3.4 ps of hold in ``shift`` at FF. The inverter and port
+buffer behind each data pin are also chosen for the widest window, which
+gained 0.4 ps.
+
+Passing through the view needs the sum of both arcs under about 300 ps less
+ten times the spread of the lane's data edges, since the setup and hold
+slacks add up to 30 ps less 10% of both arcs and that spread. Each arc holds
+the flop's clock-to-output of about 47 ps at SS, a port buffer and at least
+two clock stages, and the delay element makes the clock arc as long as the
+data arc. Through the view the kept layout misses by about 7 ps at SS and
+2 ps at TT (the run record gives sign-off's figures), and this item stays a
+listed miss with that cause. Flat timing, which credits the shared path, is
+the reference for the window at the top, and a script of ours writes the
+per-lane skew table at SS and FF for the fabric team.
 
 Power
 -----
