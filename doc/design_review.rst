@@ -117,8 +117,10 @@ also runs a mutant of the model without it, which must fail.
        partition.
      - medium
      - The window is closed at the partition's pins, and the flat-timing
-       script is the reference at the top.
-     - the flat-timing script at SS and FF
+       script is the reference at the top. The lane clocks now hang on one
+       buffer at the pin, which halved the miss through the view (plan, Lane
+       clocks). The rest stays a listed miss.
+     - the flat-timing script at SS and FF, sign-off's pending rows
    * - S1
      - After a link restart the fabric still repeats its old limit, which the
        port takes as a new grant on top of zero frames taken. It sends more

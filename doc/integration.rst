@@ -216,11 +216,9 @@ and 225 for VSS (the bump feed points of the sign-off configuration).
 The static IR drop must stay within 3% per rail. Because the drops of the two
 levels add, the top has 2.0% and the partition 1.0%.
 
-FIGURE: static IR drop of the top at TT, worst of VDD and VSS, in % (limit 2.0%).
-
-FIGURE: static IR drop inside the partition at TT, worst of VDD and VSS, in % (limit 1.0%).
-
-FIGURE: power of the block at TT on the workload run, in mW.
+Sign-off's static IR drop in run r10 is 0.86% at the top, fed at the bump
+points, and 0.30% inside the partition, each the worse of VDD and VSS. Its
+power figure for the block is 97.4 mW, of which each partition takes 5.4 mW.
 
 Placement
 =========
@@ -351,8 +349,9 @@ The block is not signed off until a full run passes at both levels. The items
 that are still open, each with the check that stands in for it, are kept in
 the sign-off pending list (``signoff/pending``). Two of them matter to the
 integrator. The lane outputs timed at the top through the partition's view
-miss by about 11 ps, because the view's early and late lane arcs lie about
-8 ps apart and the top's derates give no credit for the lane clock path that
-data and clock share inside the partition (review R12). The lane window measured flat, as in the table above, is the reference.
+miss by 6.0 ps of setup and 5.5 ps of hold at SS, and by 1.5 ps and 1.2 ps at
+TT, because the top derates each whole lane arc by 5% with no credit for the
+lane clock path that data and clock share inside the partition (review R12).
+The lane window measured flat, as in the table above, is the reference.
 Sign-off's own extraction also leaves out the fabric nets that have no wire,
 since each top pin lies on its partition's pin.

@@ -9,3 +9,6 @@ with its record. Slack is the flow's own, at the slow corner for setup and the
 fast corner for hold. A blank cell was not recorded by that run. A commit
 marked as working tree had uncommitted changes that its record lists. A
 stage marked FAIL names the check that ended that run.
+
+``handoff_manifest.txt`` lists the files that ``make handoff`` wrote from the
+layouts of run r10, with their sizes and checksums.

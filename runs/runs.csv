@@ -15,3 +15,5 @@ r08,e911c5c,thermal_tm,signoff,20.6,0,10.2,25 edges (routed clean),0,89167,r08_f
 r09,d3c20c4,tm_port,signoff,43.8,0,5.7,0,0,5015,r09_gated_chains.rst
 r09,bdf29d9,thermal_tm,signoff (FAIL: slew),44.1,0,9.8,,0,89167,r09_gated_chains.rst
 r09,d3c20c4,thermal_tm,signoff,42.6,0,10.3,67 edges (routed clean),0,89167,r09_gated_chains.rst
+r10,1076721,tm_port,signoff,32.4,0,5.7,0,0,5015,r10_closure.rst
+r10,1076721,thermal_tm,signoff,34.0,0,10.3,0,0,89167,r10_closure.rst

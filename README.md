@@ -12,84 +12,89 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r09: the link macros in facing pairs around the central
+The routed top of run r10: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
-The design is **not signed off**. Both levels reach GDS. On the layouts that
-commit d3c20c4 builds (r09), the partition's whole sign-off run gives
-SIGNOFF PASS and the top's gives SIGNOFF OPEN, with its open items in
-`signoff/pending`.
+The design is **not signed off**. One `make signoff` from a clean checkout of
+commit 1076721, with an empty `build/`, rebuilt both levels from RTL to GDS and
+gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN for the top
+`thermal_tm`. The top is open on two items that are faults of the sign-off
+command ('tool:' rows) and on the lane outputs timed through the partition's
+view, a listed miss. Every own check of the project passed in that run. All
+figures below come from that run (r10) unless a row says otherwise.
 
-The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`.
-The sign-off runs and the project's own checks of r08 and r09 call for no further RTL
-change. From here on, an RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`,
+and the outlines are frozen at those of r08 and r09 (partition 60.048 x
+86.130 um, top 298.080 x 302.400 um).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
-Layout figures are from r09 unless the row says otherwise. Timing rests on the
-macros' typical-only views, derated by 10%, so the top's figures around the
-macros are estimates.
+Timing rests on the macros' typical-only views, derated by 10%, so the top's
+figures around the macros are estimates.
 
-| target | required | measured | run |
-|---|---|---|---|
-| line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s | bench, test=workload |
-| core_clk, partition | 1.0 GHz at SS | setup +4.3 ps (lane window, SS), hold +4.2 ps (SS) | r09, sign-off |
-| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (worst of all clocks above) | r09, sign-off |
-| top, all clocks, flat across both levels | as above | setup +4.3 ps (lane window, SS), core_clk +44.8 ps (SS); hold +3.7 ps (lane window, SS), core_clk +10.2 ps (FF) | r09, `make flat-timing` |
-| top, sign-off through the partition's views | as above | met but for the lane outputs, -11.3 ps setup and -11.7 ps hold (review R12) | r09, sign-off |
-| lane data against lane clock at the pins (SLVT lane cells) | within 25 ps, SS and FF | -2.2 to +0.9 ps, window slack at least +3.7 ps | r09, `make flat-timing` |
-| lane to lane in one port | within 150 ps | 0.6 ps (SS), 0.5 ps (FF) | r09 |
-| core_clk tree inside the partition | 250 ps, 50 ps skew | 164.2 to 171.2 ps, skew 7.0 ps (SS) | r09, `scripts/clock_report.tcl` |
-| fab_tx_clk tree | 350 ps, 80 ps skew | 96.3 to 100.6 ps, skew 4.3 ps (SS) | r09 |
-| fab_rx_clk insertion | 150 ps | 63.3 to 64.6 ps (SS) | r09 |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 339.9 to 367.1 ps, skew 27.2 ps (SS) | r09, `make flat-timing` |
-| core_clk, pin to partition clock pins | 330 ps, 50 ps skew | 191.3 to 199.1 ps, skew 7.9 ps (SS) | r09 |
-| partition utilization | 58% | 58.5% at placement, 60.8% routed | CI flow; r09, `make floorplan-final` |
-| channels between partitions | at most 12 um | 9.936 um | r09 |
-| router violations, antennas, DRC | none | 0 at both levels | r09, sign-off |
-| partition size | estimate 21,000 | 12,461 instances at FIFO_DEPTH 7 | r09, sign-off |
-| top's own size | estimate 19,000 | 39,123 instances at synthesis | r09, sign-off |
-| SLVT share | at most 35% | 3.3% over the chip | r09, `make slvt-share` |
-| static IR drop | 2.0% top, 1.0% partition | 0.82% top, 0.30% partition | r09, sign-off |
-| power | no target | 97.7 mW, 73.2 mW of it in memories and partitions | r09, sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% | r09, sign-off |
+| target | required | measured (r10) |
+|---|---|---|
+| line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
+| core_clk, partition | 1.0 GHz at SS | met: setup +4.0 ps (lane window, SS), hold +4.8 ps (sign-off) |
+| fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
+| all clocks, flat across both levels | as above | met: core_clk setup +35.1 ps (SS), hold +1.9 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
+| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12) |
+| lane data against lane clock at the pins | within 25 ps, SS and FF | -0.6 to +1.4 ps (SS), -3.0 to +2.9 ps (FF), flat |
+| lane to lane in one port | within 150 ps | 1.5 ps (SS), 2.7 ps (FF), lane table |
+| core_clk inside the partition | 250 ps, 50 ps skew | 162.5 to 174.0 ps, skew 11.5 ps (SS) |
+| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 222.8 to 234.8 ps, skew 12.0 ps (SS) |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 368.4 to 405.1 ps, skew 36.7 ps (SS) |
+| fab_tx_clk tree | 350 ps, 80 ps skew | 63.8 to 102.4 ps, skew 38.6 ps (SS), lane flops early on purpose |
+| fab_rx_clk insertion | 150 ps | 63.9 to 65.0 ps (SS) |
+| partition utilization | 58% | 58.4% placed, 60.0% routed (`make floorplan-final`, band 58% +/- 2) |
+| channels between partitions | at most 12 um | 9.936 um |
+| top global routing | no overflow | 0 edges over capacity |
+| router violations, antennas, DRC | none | 0 at both levels (sign-off drc and routing) |
+| partition size | estimate 21,000 | 12,480 cells at synthesis, FIFO_DEPTH 7 |
+| top's own size | estimate 19,000 | 39,123 cells at synthesis |
+| SLVT share | at most 35% | 2.9% partition, 3.8% top, 3.3% chip |
+| static IR drop | 2.0% top, 1.0% partition | 0.86% top, 0.30% partition |
+| power | no target | 97.4 mW with each partition at 5.4 mW (sign-off's power check) |
+| coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, partition 29 of 30; control 20 of 20 at both |
 
 ## What is closed and what is open
 
-Closed: the specification with its review table (`doc/`), two Murphi models
-(`make model`) and a Python reference model (`model/`), the RTL of both levels,
-the self-checking testbench with twelve runs, constraints for both modes, the
-flow from synthesis through scan, placement, clock trees, routing and GDS at
-both levels, the partition's LEF and timing views, a scan-shift simulation of
-every chain, a four-state reset check, the per-lane skew table, flat timing
-across both levels, and the partition's sign-off.
+Closed in r10: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+every item of the top's run but the three below, and every own check: flat
+timing at SS and FF in both modes, the lane table, the clock reports of each
+level and flat, SLVT share, utilization and channels, scan shift of all 16
+chains, the four-state reset check, the bump feed points and the abutted nets.
+The partition's core-side budgets are derived from the top's registers (plan,
+Partition port budgets) and reviewed (design review, B1 to B9), the top's
+global routing has no overflow, and both levels have an ECO stage, which found
+nothing to repair.
 
-Open, each listed in `signoff/pending`:
+Open, each a row of `signoff/pending`:
 
-- The lane outputs, timed at the top through the partition's view, miss by
-  up to 11.3 ps (review R12). The view's early and late lane arcs lie about
-  8 ps apart and the top derates each by 5% with no credit for the lane clock
-  path that data and clock share inside the partition. The partition's own
-  window (+4.3 ps) and flat timing (+3.7 ps at least) are the reference.
-- Two items of the top stand as faults of the sign-off command ('tool:'
-  rows). Its extraction writes no parasitics for the 348 nets whose fabric
-  port lies on a partition's pin, with no wire between, and its port-buffer
-  item wants a buffer at the top on the 340 fabric ports that each partition
-  buffers inside (review R8). The stand-ins are `make abutted-nets`, which
-  shows that every net left out is such an abutted pin pair, and the
-  partition's own port-buffer item, which passes in its whole run.
-- The routed partition is at 60.8% utilization against 58% (58.5% after
-  placement). Most of its 602 hold buffers sit behind the `link_data`
-  inputs, whose minimum input delay of 0 ps holds in shift mode too. Keeping
-  each clock gate's flops together in the scan chains took it down from
-  64.8% and 3,428 hold buffers (r09).
+- The lane outputs timed at the top through the partition's view miss by
+  6.0 ps (setup) and 5.5 ps (hold) at SS and by 1.5 ps and 1.2 ps at TT
+  (review R12). The top derates each whole lane arc by 5% with no credit
+  for the clock path that data and lane clock share inside the partition,
+  and no view that the flow writes carries that credit. Three lane clock
+  structures were tried (plan, Lane clocks), which took the miss at SS from
+  about 13 ps to about 7 ps in the project's own timing. The partition's own
+  lane window and flat timing, both met, are the reference.
+- Parasitics at the top ('tool:' row). The check's extraction writes no
+  parasitics for the 348 nets whose fabric port lies on a partition's pin with
+  no wire between. Stand-in: `make abutted-nets`, which shows that every net
+  left out is such a pin pair.
+- Port buffers at the top ('tool:' row). The check wants a buffer at the top
+  on the 340 fabric ports that each partition buffers inside (review R8).
+  Stand-in: the partition's own port-buffer item, which passes in its whole
+  run.
 
-The multicycle settings of the lane outputs rest on the written argument in
-the plan's section Lane clocks and on the lane-skew script, which measures
-the window without them. The design is not signed off until the top's open
-items close.
+The testbench has no pending rows. Four mutants of the top and one of the
+partition survive (three of the partition at a release, which counts only the
+design's own twelve bench runs), each explained in the run record of r10. The multicycle
+settings of the lane outputs rest on the written argument in the plan's
+section Lane clocks and on the lane-skew script, which measures the window
+without them.
 
 ## Building and testing
 
@@ -105,10 +110,12 @@ the top's configuration names, and `signoff run --early` at both levels. It
 ends with a line `ci: N passed, N failed`.
 
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
-levels to GDS), `make signoff` (sign-off of both levels and the project's own
-checks: flat timing, scan shift, the four-state reset check, SLVT share,
-utilization and channels, the bump feed points and the abutted nets), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in
-`build/handoff`).
+levels to GDS, with an ECO stage on each routed database), `make signoff`
+(both levels from RTL to GDS, `signoff run --record` at both levels, and the
+project's own checks), `make lane-table` (the fabric team's lane table in
+`doc/lane_table.rst`), and `make handoff` (GDS, databases, LEF, Liberty at SS,
+TT and FF, netlists, SPEF, SDC and the lane table in `build/handoff`, with a
+manifest of sizes and checksums).
 
 The project needs the `signoff` command for sign-off, which only a
 SIGNOFF PASS signs off, and the synthesis, layout, simulation and equivalence
@@ -116,19 +123,36 @@ tools described in `tools/README.rst`, together with OpenROAD, OpenSTA,
 KLayout, Verilator, Python 3 and rumur for the models. `build/` holds every
 result and can be a link to a cache folder.
 
+## Release 1.0
+
+Release 1.0 is the commit "Release 1.0" that adds this section, tagged
+`v1.0`. Its design files are those of commit 1076721, from which the clean
+`make signoff` of r10 built both levels, and the release adds only the run's
+records, the lane table, the pictures and the documents. It contains the RTL and its
+testbench, the constraints of both modes, the flow of both levels with its
+settings, the sign-off configurations and their pending rows, the plan,
+interface document, design review and integration notes, and `make handoff`,
+whose manifest on those layouts is in `runs/handoff_manifest.txt`.
+`signoff run --release` on those layouts gives SIGNOFF PASS for the partition
+(28 passed) and SIGNOFF FAIL for the top, on the three open items above, since
+a release allows nothing open (run record r10). No second `make signoff` was
+run on the release commit itself: its record is that of 1076721, whose
+clean build matched the incremental one file for file at every stage
+compared.
+
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `macros/` | simulation models of the SRAM macros and of the kit cells used in the RTL |
-| `tb/` | the top-level testbench and its pending list |
+| `tb/` | the top-level testbench |
 | `model/` | Murphi models and the Python reference model |
 | `tests/` | generated test inputs, the scan-shift and reset checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, one per stage, driven by make |
-| `scripts/` | the project's own checks and the landing script |
+| `scripts/` | the project's own checks, the hand-off and the landing script |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `doc/` | plan, interface, design review and integration notes |
+| `doc/` | plan, interface, design review, integration notes and the lane table |
 | `runs/` | the table of runs and a record of each run that decided something |
