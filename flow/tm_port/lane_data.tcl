@@ -8,12 +8,9 @@
 set lane_data_cells {}
 set lane_index 0
 foreach lane $lane_instances {
-  set low [expr {16 * $lane_index}]
-  set ports [get_ports [list "fab_tx_data\[[expr {$low + 15}]:$low\]" \
-    "fab_tx_frame\[$lane_index\]" "fab_tx_parity\[$lane_index\]"]]
   set buffers {}
   set inverters {}
-  foreach port $ports {
+  foreach port [lane_ports $lane_index] {
     set buffer [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
     set inverter [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
     if {![string match INV* [[$inverter getMaster] getName]]} {
@@ -36,27 +33,10 @@ proc set_masters {insts name} {
   }
 }
 
-proc window_sum {ports} {
-  set sum 0.0
-  foreach delay {max min} {
-    set worst ""
-    foreach path [find_timing_paths -to $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    set sum [expr {$sum + $worst}]
-  }
-  return $sum
-}
-
 set sta_crpr_enabled 0
 set lane_index 0
 foreach lane $lane_instances {
-  set low [expr {16 * $lane_index}]
-  set ports [get_ports [list "fab_tx_data\[[expr {$low + 15}]:$low\]" \
-    "fab_tx_frame\[$lane_index\]" "fab_tx_parity\[$lane_index\]"]]
+  set ports [lane_ports $lane_index]
   lassign [dict get $lane_data_cells $lane] buffers inverters
   set first_buffer [[[lindex $buffers 0] getMaster] getName]
   set first_inverter [[[lindex $inverters 0] getMaster] getName]
@@ -66,7 +46,7 @@ foreach lane $lane_instances {
     foreach buffer_master $lane_data_buffers {
       set_masters $buffers $buffer_master
       estimate_parasitics -placement
-      set sum [window_sum $ports]
+      set sum [tcl::mathop::+ {*}[window_slacks $ports]]
       if {$inverter_master eq $first_inverter && $buffer_master eq $first_buffer} {
         set first_sum $sum
       }

@@ -8,12 +8,6 @@
 # through the timing view, with no credit for the shared clock path.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-proc lane_ports {index} {
-  set low [expr {16 * $index}]
-  return [get_ports [list "fab_tx_data\[[expr {$low + 15}]:$low\]" \
-    "fab_tx_frame\[$index\]" "fab_tx_parity\[$index\]"]]
-}
-
 # Chain of new cells from the gate's net to the port buffer
 proc build_element {lane masters} {
   global block row_height
@@ -67,22 +61,6 @@ foreach first $lane_delay_cells {
   foreach second $lane_delay_cells {
     lappend lane_delay_choices [list $first $second]
   }
-}
-
-# Worst setup and hold slack at a set of pins
-proc window_slacks {ports} {
-  set slacks {}
-  foreach delay {max min} {
-    set worst ""
-    foreach path [find_timing_paths -to $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    lappend slacks $worst
-  }
-  return $slacks
 }
 
 set sta_crpr_enabled 0

@@ -10,6 +10,29 @@ proc connect_pin {iterm net} {
   $inst setDoNotTouch $kept
 }
 
+# Data, frame and parity pins of a lane
+proc lane_ports {index} {
+  set low [expr {16 * $index}]
+  return [get_ports [list "fab_tx_data\[[expr {$low + 15}]:$low\]" \
+    "fab_tx_frame\[$index\]" "fab_tx_parity\[$index\]"]]
+}
+
+# Worst setup and hold slack at a set of pins
+proc window_slacks {ports} {
+  set slacks {}
+  foreach delay {max min} {
+    set worst ""
+    foreach path [find_timing_paths -to $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set new_cells {}
 
