@@ -139,6 +139,60 @@ leaving reset two cycles early, while the link is held down for 2,048 cycles)
 and 27 (a link entry with bad parity, which no legal input makes). The
 reasoning for 20 was not simulated.
 
+Runs on the way
+---------------
+
+These runs built the partition, or the top up to routing, from a working
+tree of the named commit, each with one change over the run before. Their
+rows in ``runs.csv`` are r10-l1 to r10-e1. The lane figures are through the
+view at SS, from the project's own timing of the top with each run's view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - run
+     - change
+     - outcome
+   * - r10-l1
+     - lane leaves moved onto the ``fab_tx_clk`` pin's net
+     - failed: hold repair buffered the lane flops' outputs for their scan
+       branches, -76.9 ps of setup in the partition timed without the
+       shared-path credit
+   * - r10-l2
+     - lane data nets kept from repair, SLVT leaves, data cells chosen
+     - -9.2 / -9.1 ps; the pin carried 18.4 fF and took a 77 ps edge
+   * - r10-l3
+     - one buffer at the pin for the leaves and the tree
+     - -4.9 / -5.0 ps, but the lane outputs missed hold in ``shift`` by
+       10.6 ps, since the tree's mean moved a stage later
+   * - r10-l4
+     - one buffer at the pin for every lane flop, no leaves
+     - -8.6 / -12.4 ps, 10 ps of wire across the lanes
+   * - r10-l5
+     - the pin buffer in the tree root's place, kept
+     - -7.3 / -7.1 ps, ``shift`` hold met
+   * - r10-u1
+     - new budgets, hold repair margin 5 ps
+     - 60.5% routed, over the band
+   * - r10-u2
+     - scan-enable fanout 48, no BUFx16f in the tree
+     - 60.3%, and the lane outputs missed ``shift`` hold by 1.9 ps as the
+       tree's mean moved later; BUFx16f went back
+   * - r10-u3
+     - scan-enable fanout 48 alone
+     - 60.1%; setup repair after the tree added 243 buffers on a path with
+       slack
+   * - r10-u4
+     - setup repair after the tree without margin, kept
+     - 60.0%
+   * - r10-g1
+     - top with a 30% density cap over the band
+     - one edge over capacity at the mouth of the middle channel; 25% kept
+   * - r10-e1
+     - ECO stage with a hold target of 8 ps
+     - 107 hold buffers, routed clean, FF hold 5.7 to 11.0 ps
+
 Partition sign-off
 ------------------
 

@@ -15,5 +15,16 @@ r08,e911c5c,thermal_tm,signoff,20.6,0,10.2,25 edges (routed clean),0,89167,r08_f
 r09,d3c20c4,tm_port,signoff,43.8,0,5.7,0,0,5015,r09_gated_chains.rst
 r09,bdf29d9,thermal_tm,signoff (FAIL: slew),44.1,0,9.8,,0,89167,r09_gated_chains.rst
 r09,d3c20c4,thermal_tm,signoff,42.6,0,10.3,67 edges (routed clean),0,89167,r09_gated_chains.rst
+r10-l1,4a2c291 (working tree),tm_port,final (FAIL: lane data buffered by hold repair),,,,0,,,r10_closure.rst
+r10-l2,4a2c291 (working tree),tm_port,final (lane leaves on the pin's net),,,,0,,,r10_closure.rst
+r10-l3,4a2c291 (working tree),tm_port,final (FAIL: shift hold at the lane pins),39.2,0,5.7,0,,,r10_closure.rst
+r10-l4,4a2c291 (working tree),tm_port,final (one pin buffer for every lane flop),,,,0,,,r10_closure.rst
+r10-l5,4a2c291 (working tree),tm_port,final (pin buffer in the root's place),33.2,0,5.6,0,,,r10_closure.rst
+r10-u1,4a2c291 (working tree),tm_port,final (FAIL: 60.5% routed),40.2,0,4.6,0,,,r10_closure.rst
+r10-u2,4a2c291 (working tree),tm_port,final (FAIL: shift hold -1.9 ps),46.0,0,-1.9,0,,,r10_closure.rst
+r10-u3,4a2c291 (working tree),tm_port,final (FAIL: 60.1% routed),42.6,0,6.4,0,,,r10_closure.rst
+r10-u4,4a2c291 (working tree),tm_port,final,32.4,0,5.7,0,,,r10_closure.rst
+r10-g1,2f3b5e2 (working tree),thermal_tm,route (FAIL: overflow with a 30% band cap),29.4,0,10.5,1 edge (routed clean),0,,r10_closure.rst
+r10-e1,4a2c291 (working tree),tm_port,eco (repair path with an 8 ps hold target),,,11.0,0,0,,r10_closure.rst
 r10,1076721,tm_port,signoff,32.4,0,5.7,0,0,5015,r10_closure.rst
 r10,1076721,thermal_tm,signoff,34.0,0,10.3,0,0,89167,r10_closure.rst
