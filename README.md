@@ -138,7 +138,9 @@ whose manifest on those layouts is in `runs/handoff_manifest.txt`.
 a release allows nothing open (run record r10). No second `make signoff` was
 run on the release commit itself: its record is that of 1076721, whose
 clean build matched the incremental one file for file at every stage
-compared.
+compared. The commits after the release change no layout: they share two
+procedures among the lane scripts, with which the clock-tree stage wrote the
+same database byte for byte, and add run records.
 
 ## Repository
 
