@@ -227,7 +227,9 @@ The block is 298.080 um wide and 302.400 um tall and routes on M1 to M7, with
 M8 and M9 kept for power. Its south edge must face the die-to-die I/O column,
 because the fabric lanes leave there. The partitions (60.048 x 86.130 um,
 routed on M1 to M6) are placed at R0 with their south edges on the block's
-south edge, ``u_port0`` in the west.
+south edge, ``u_port0`` in the west. The top's cell rows start 0.27 um above
+the south edge, so no shape of the GDS or the LEF lies outside the block's
+outline.
 
 .. list-table::
    :header-rows: 1

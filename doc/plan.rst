@@ -839,7 +839,9 @@ The die is about 290 um wide and 300 um tall.
    * - port partitions
      - four, R0, about 60 x 87 um each, abutting the south edge with 10 um
        channels between them (4 x 60 + 3 x 10 = 270 um), ``u_port0`` in the
-       west
+       west. The top's cell rows start one row (0.27 um) above the south
+       edge, because a row on the edge has its rail and the straps that end
+       on it 9 to 23 nm outside the die, in the die-to-die I/O column
    * - distribution band
      - about 20 um above the partitions, with the link registers. The band is
        the only horizontal path past the partitions and carries the read

@@ -59,19 +59,25 @@ set die_height [expr {ceil(($macro_y + $macro_height + $north_band) / $row_step)
 puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um" \
   $die_width $die_height $partition_width $partition_height $channel]
 
-# The core reaches the south edge, where the partitions abut.
+# The partitions abut the south edge, but the rows start one row above it.
+# A row on the edge puts its rail, and the straps that end on it, 9 to 23 nm
+# outside the die, in the die-to-die I/O column.
+set row_height 0.27
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin 0 \
+  -core_area [list $core_margin $row_height \
                 [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Partitions abutting the south edge
+# Partitions abutting the south edge, below the core's first row, where the
+# macro placer would refuse them
 set first_x [snap [expr {($die_width - $partition_row) / 2}] $outline_step_x]
 set index 0
 foreach inst $partitions {
   set x [expr {$first_x + $index * $partition_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setPlacementStatus FIRM
   incr index
 }
 
