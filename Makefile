@@ -39,7 +39,7 @@ signoff-thermal_tm: backend-thermal_tm macro-views signoff-tm_port
 # Targets the sign-off command does not measure
 own-checks: layout
 	status=0; \
-	for check in scan-shift-tm_port scan-shift-thermal_tm xcheck flat-timing lane-table slvt-share floorplan-final bumps-check abutted-nets; do \
+	for check in scan-shift-tm_port scan-shift-thermal_tm xcheck flat-timing lane-table slvt-share floorplan-final outline bumps-check abutted-nets; do \
 	  $(MAKE) $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -17,7 +17,7 @@ FLAT_TOP_SPEF ?= build/thermal_tm/final/thermal_tm.spef
 FLAT_PORT_NETLIST ?= build/tm_port/final/tm_port.v
 FLAT_PORT_SPEF ?= build/tm_port/final/tm_port.spef
 
-.PHONY: flat-timing slvt-share macro-views floorplan-final bumps bumps-check abutted-nets FORCE
+.PHONY: flat-timing slvt-share macro-views floorplan-final outline bumps bumps-check abutted-nets FORCE
 
 # Flat timing across both levels, one session for each corner and mode
 # The script itself fails on a missing netlist or SPEF, so that the report names it. The timer
@@ -52,6 +52,12 @@ macro-views:
 floorplan-final:
 	$(PYTHON) scripts/channels.py --partition-def build/tm_port/final/tm_port.def \
 	  --top-def build/thermal_tm/final/thermal_tm.def --block-lef build/tm_port/views/tm_port.lef
+
+# Every shape of each level's GDS inside its die area
+outline:
+	$(or $(PYTHON_EXE),python3) scripts/outline_check.py \
+	  --layout build/tm_port/final/tm_port.gds build/tm_port/final/tm_port.def \
+	  --layout build/thermal_tm/final/thermal_tm.gds build/thermal_tm/final/thermal_tm.def
 
 # Bump feed points for sign-off's IR drop, as the top's power stage placed them on the M9 straps
 BUMPS = signoff/thermal_tm.bumps.toml
