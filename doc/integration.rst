@@ -216,9 +216,9 @@ and 225 for VSS (the bump feed points of the sign-off configuration).
 The static IR drop must stay within 3% per rail. Because the drops of the two
 levels add, the top has 2.0% and the partition 1.0%.
 
-Sign-off's static IR drop in run r10 is 0.86% at the top, fed at the bump
+Sign-off's static IR drop in run r11 is 0.85% at the top, fed at the bump
 points, and 0.30% inside the partition, each the worse of VDD and VSS. Its
-power figure for the block is 97.4 mW, of which each partition takes 5.4 mW.
+power figure for the block is 97.5 mW, of which each partition takes 5.4 mW.
 
 Placement
 =========

@@ -28,3 +28,7 @@ r10-g1,2f3b5e2 (working tree),thermal_tm,route (FAIL: overflow with a 30% band c
 r10-e1,4a2c291 (working tree),tm_port,eco (repair path with an 8 ps hold target),,,11.0,0,0,,r10_closure.rst
 r10,1076721,tm_port,signoff,32.4,0,5.7,0,0,5015,r10_closure.rst
 r10,1076721,thermal_tm,signoff,34.0,0,10.3,0,0,89167,r10_closure.rst
+r11-s1,973deda (working tree),thermal_tm,final (rows one row above the south edge),28.4,0,9.9,0,,,r11_release.rst
+r11-c0,973deda,tm_port,signoff (stopped in the top's sign-off),32.4,0,5.7,0,0,5015,r11_release.rst
+r11,4d06c21,tm_port,signoff,32.4,0,5.7,0,0,5015,r11_release.rst
+r11,4d06c21,thermal_tm,signoff,28.4,0,9.9,0,0,89087,r11_release.rst

@@ -12,59 +12,61 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r10: the link macros in facing pairs around the central
+The routed top of run r11: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. One `make signoff` from a clean checkout of
-commit 1076721, with an empty `build/`, rebuilt both levels from RTL to GDS and
+commit 4d06c21, with an empty `build/`, rebuilt both levels from RTL to GDS and
 gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN for the top
 `thermal_tm`. The top is open on two items that are faults of the sign-off
 command ('tool:' rows) and on the lane outputs timed through the partition's
 view, a listed miss. Every own check of the project passed in that run. All
-figures below come from that run (r10) unless a row says otherwise.
+figures below come from that run (r11) unless a row says otherwise.
 
 The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`,
 and the outlines are frozen at those of r08 and r09 (partition 60.048 x
-86.130 um, top 298.080 x 302.400 um).
+86.130 um, top 298.080 x 302.400 um). Every shape of both GDS files lies
+inside its outline (`make outline`).
 
 ## Targets and results
 
 Timing rests on the macros' typical-only views, derated by 10%, so the top's
 figures around the macros are estimates.
 
-| target | required | measured (r10) |
+| target | required | measured (r11) |
 |---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
 | core_clk, partition | 1.0 GHz at SS | met: setup +4.0 ps (lane window, SS), hold +4.8 ps (sign-off) |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
-| all clocks, flat across both levels | as above | met: core_clk setup +35.1 ps (SS), hold +1.9 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
+| all clocks, flat across both levels | as above | met: core_clk setup +34.2 ps (SS), hold +5.7 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
 | top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12) |
 | lane data against lane clock at the pins | within 25 ps, SS and FF | -0.6 to +1.4 ps (SS), -3.0 to +2.9 ps (FF), flat |
 | lane to lane in one port | within 150 ps | 1.5 ps (SS), 2.7 ps (FF), lane table |
 | core_clk inside the partition | 250 ps, 50 ps skew | 162.5 to 174.0 ps, skew 11.5 ps (SS) |
-| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 222.8 to 234.8 ps, skew 12.0 ps (SS) |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 368.4 to 405.1 ps, skew 36.7 ps (SS) |
-| fab_tx_clk tree | 350 ps, 80 ps skew | 63.8 to 102.4 ps, skew 38.6 ps (SS), lane flops early on purpose |
-| fab_rx_clk insertion | 150 ps | 63.9 to 65.0 ps (SS) |
+| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 227.2 to 231.7 ps, skew 4.5 ps (SS) |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 373.0 to 402.6 ps, skew 29.6 ps (SS) |
+| fab_tx_clk tree | 350 ps, 80 ps skew | 63.9 to 102.5 ps, skew 38.6 ps (SS), lane flops early on purpose |
+| fab_rx_clk insertion | 150 ps | 64.0 to 65.1 ps (SS) |
 | partition utilization | 58% | 58.4% placed, 60.0% routed (`make floorplan-final`, band 58% +/- 2) |
 | channels between partitions | at most 12 um | 9.936 um |
 | top global routing | no overflow | 0 edges over capacity |
 | router violations, antennas, DRC | none | 0 at both levels (sign-off drc and routing) |
 | partition size | estimate 21,000 | 12,480 cells at synthesis, FIFO_DEPTH 7 |
 | top's own size | estimate 19,000 | 39,123 cells at synthesis |
-| SLVT share | at most 35% | 2.9% partition, 3.8% top, 3.3% chip |
-| static IR drop | 2.0% top, 1.0% partition | 0.86% top, 0.30% partition |
-| power | no target | 97.4 mW with each partition at 5.4 mW (sign-off's power check) |
+| SLVT share | at most 35% | 2.9% partition, 3.0% top, 2.9% chip |
+| static IR drop | 2.0% top, 1.0% partition | 0.85% top, 0.30% partition |
+| power | no target | 97.5 mW with each partition at 5.4 mW (sign-off's power check) |
 | coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30, partition 29 of 30; control 20 of 20 at both |
 
 ## What is closed and what is open
 
-Closed in r10: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+Closed in r11: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
 every item of the top's run but the three below, and every own check: flat
 timing at SS and FF in both modes, the lane table, the clock reports of each
 level and flat, SLVT share, utilization and channels, scan shift of all 16
-chains, the four-state reset check, the bump feed points and the abutted nets.
+chains, the four-state reset check, the outlines of both GDS files, the bump
+feed points and the abutted nets.
 The partition's core-side budgets are derived from the top's registers (plan,
 Partition port budgets) and reviewed (design review, B1 to B9), the top's
 global routing has no overflow, and both levels have an ECO stage, which found
@@ -91,7 +93,9 @@ Open, each a row of `signoff/pending`:
 
 The testbench has no pending rows. Four mutants of the top and one of the
 partition survive (three of the partition at a release, which counts only the
-design's own twelve bench runs), each explained in the run record of r10. The multicycle
+design's own twelve bench runs), each explained in the run record of r10. The bench
+accepts up to 13 cells lost per link restart where the port's FIFO holds 7,
+a known weakness listed in `tb/README.rst`. The multicycle
 settings of the lane outputs rest on the written argument in the plan's
 section Lane clocks and on the lane-skew script, which measures the window
 without them.
@@ -126,21 +130,20 @@ result and can be a link to a cache folder.
 ## Release 1.0
 
 Release 1.0 is the commit "Release 1.0" that adds this section, tagged
-`v1.0`. Its design files are those of commit 1076721, from which the clean
-`make signoff` of r10 built both levels, and the release adds only the run's
-records, the lane table, the pictures and the documents. It contains the RTL and its
+`v1.0`. Its RTL, testbench, constraints, flow, settings and sign-off
+configurations are those of commit 4d06c21, from which the clean
+`make signoff` of run r11 built both levels. The release adds the run's
+records, the lane table and the picture of that layout, the figures in the
+pending rows' reasons, and the documents. It contains the RTL and its
 testbench, the constraints of both modes, the flow of both levels with its
 settings, the sign-off configurations and their pending rows, the plan,
 interface document, design review and integration notes, and `make handoff`,
-whose manifest on those layouts is in `runs/handoff_manifest.txt`.
+whose manifest on the layouts of r11 is in `runs/handoff_manifest.txt`.
 `signoff run --release` on those layouts gives SIGNOFF PASS for the partition
-(28 passed) and SIGNOFF FAIL for the top, on the three open items above, since
-a release allows nothing open (run record r10). No second `make signoff` was
-run on the release commit itself: its record is that of 1076721, whose
-clean build matched the incremental one file for file at every stage
-compared. The commits after the release change no layout: they share two
-procedures among the lane scripts, with which the clock-tree stage wrote the
-same database byte for byte, and add run records.
+(28 passed, run record r11). A release allows nothing open, so the top cannot
+pass it while its three items are open. An earlier commit of the same title, c407089, released the
+layouts of r10. The top's rows were then moved off the south edge, which
+changed the top's layout, so the tag now stands on this commit.
 
 ## Repository
 
