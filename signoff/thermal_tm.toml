@@ -1,6 +1,9 @@
 # Top level with its ten link and queue-table macros and four port partitions
 include = ["signoff/thermal_tm.limits.toml", "signoff/thermal_tm.bumps.toml"]
 design = "design.json"
+# The top's timing audit took 56 to 58 minutes, against the 60 that a
+# patience of 3 allowed, and timed out once under load
+patience = 5
 
 [files]
 synth = "build/thermal_tm/synth/thermal_tm.synth.v"
