@@ -32,3 +32,5 @@ r11-s1,973deda (working tree),thermal_tm,final (rows one row above the south edg
 r11-c0,973deda,tm_port,signoff (stopped in the top's sign-off),32.4,0,5.7,0,0,5015,r11_release.rst
 r11,4d06c21,tm_port,signoff,32.4,0,5.7,0,0,5015,r11_release.rst
 r11,4d06c21,thermal_tm,signoff,28.4,0,9.9,0,0,89087,r11_release.rst
+r12,da45465,tm_port,signoff,32.4,0,5.7,0,0,5015,r12_release_check.rst
+r12,da45465,thermal_tm,signoff,28.4,0,9.9,0,0,89087,r12_release_check.rst

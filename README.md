@@ -141,9 +141,21 @@ interface document, design review and integration notes, and `make handoff`,
 whose manifest on the layouts of r11 is in `runs/handoff_manifest.txt`.
 `signoff run --release` on those layouts gives SIGNOFF PASS for the partition
 (28 passed, run record r11). A release allows nothing open, so the top cannot
-pass it while its three items are open. An earlier commit of the same title, c407089, released the
-layouts of r10. The top's rows were then moved off the south edge, which
-changed the top's layout, so the tag now stands on this commit.
+pass it while its three items are open. An earlier commit of the same title,
+c407089, released the layouts of r10. The top's rows were then moved off the
+south edge, which changed the top's layout, so the tag now stands on this
+commit.
+
+A second `make signoff` from a clean checkout of the release commit itself,
+with an empty `build/` (run r12), rebuilt all 103 netlists, databases, GDS,
+SPEF, LEF and Liberty files with the same content as r11, gave the same
+verdicts and figures, and passed every own check. `make handoff` there wrote
+the manifest of r11 again, but for the lane table, whose lines naming the
+commit differ.
+The top's `signoff run --release` on these layouts gives SIGNOFF FAIL on the
+three open items alone (27 passed, record matched), once its timing audit
+has the time it needs: the commits after the release raise the top's
+patience from 3 to 5 and add the record of r12, and change no layout.
 
 ## Repository
 
