@@ -46,8 +46,8 @@ so the clocks, sdc, constrained, exceptions and record items failed with it.
    SIGNOFF FAIL thermal_tm (not signed off): 22 passed; failed: parasitics,
    slack, clocks, electrical, sdc, constrained, exceptions, record
 
-With a patience of 5 for the top (the commit after this run's), the same
-release run on the same layouts finished its audit in 58 minutes and failed
+With a patience of 5 for the top, set in that checkout's working tree and
+then committed as f4e7ff5, the same release run on the same layouts finished its two audits in 49 and 53 minutes and failed
 only on the three open items, as a release allows nothing open:
 
 ::

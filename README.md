@@ -151,8 +151,7 @@ with an empty `build/` (run r12), rebuilt all 103 netlists, databases, GDS,
 SPEF, LEF and Liberty files with the same content as r11, gave the same
 verdicts and figures, and passed every own check. `make handoff` there wrote
 the manifest of r11 again, but for the lane table, whose lines naming the
-commit differ.
-The top's `signoff run --release` on these layouts gives SIGNOFF FAIL on the
+commit differ. The top's `signoff run --release` on these layouts gives SIGNOFF FAIL on the
 three open items alone (27 passed, record matched), once its timing audit
 has the time it needs: the commits after the release raise the top's
 patience from 3 to 5 and add the record of r12, and change no layout.
