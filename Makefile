@@ -17,6 +17,7 @@ help:
 	@echo "make layout    both levels from RTL to GDS"
 	@echo "make signoff   both levels from RTL to GDS, sign-off and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC for integration"
+	@echo "make lane-bound  best lane window of any output stage through the partition's view"
 
 ci:
 	bash scripts/ci.sh
@@ -44,11 +45,13 @@ own-checks: layout
 	done; \
 	exit $$status
 
-# Both levels are run, and both lists of results kept, even when the first fails
+# Both levels are run, and both lists of results kept, even when the first fails. The lane
+# bound and its evidence follow, for the pending rows of the lane outputs.
 signoff:
 	status=0; \
 	$(MAKE) signoff-thermal_tm || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) lane-bound || status=1; \
 	exit $$status
 
 include scripts/handoff.mk

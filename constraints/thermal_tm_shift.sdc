@@ -19,6 +19,9 @@ foreach port {0 1 2 3} {
             -divide_by 1 [get_ports "fab_tx_lane_clk_$port\[$lane\]"]
     }
 }
+# Lane data is checked against the very edge that it leaves with, so the fabric
+# PLL's period jitter (the 25 ps of the transmit clock) is common to both sides.
+# The 10 ps cover noise that reaches the data and the lane clock paths apart.
 set_clock_uncertainty 10 [get_clocks fab_tx_lane_clk_*]
 
 # Chains shift through the scan multiplexers

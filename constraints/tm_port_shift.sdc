@@ -13,6 +13,9 @@ foreach lane {0 1 2 3} {
     create_generated_clock -name fab_tx_lane_clk_$lane -source [get_ports fab_tx_clk] -divide_by 1 \
         [get_ports "fab_tx_lane_clk\[$lane\]"]
 }
+# Lane data is checked against the very edge that it leaves with, so the fabric
+# PLL's period jitter (the 25 ps of the transmit clock) is common to both sides.
+# The 10 ps cover noise that reaches the data and the lane clock paths apart.
 set_clock_uncertainty 10 [get_clocks fab_tx_lane_clk_*]
 
 # Chains shift through the scan multiplexers

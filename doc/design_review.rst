@@ -119,7 +119,9 @@ also runs a mutant of the model without it, which must fail.
      - The window is closed at the partition's pins, and the flat-timing
        script is the reference at the top. The lane clocks now hang on one
        buffer at the pin, which halved the miss through the view (plan, Lane
-       clocks). The rest stays a listed miss.
+       clocks). The bound on the best output stage of the kit's cells misses
+       at SS through a view even with ideal wires, so the rest stays open as
+       a 'tool:' row.
      - the flat-timing script at SS and FF, sign-off's pending rows
    * - S1
      - After a link restart the fabric still repeats its old limit, which the

@@ -350,10 +350,21 @@ Open items
 The block is not signed off until a full run passes at both levels. The items
 that are still open, each with the check that stands in for it, are kept in
 the sign-off pending list (``signoff/pending``). Two of them matter to the
-integrator. The lane outputs timed at the top through the partition's view
-miss by 6.0 ps of setup and 5.5 ps of hold at SS, and by 1.5 ps and 1.2 ps at
-TT, because the top derates each whole lane arc by 5% with no credit for the
-lane clock path that data and clock share inside the partition (review R12).
-The lane window measured flat, as in the table above, is the reference.
+integrator.
+
+A chip timed with the partition's views will show the lane outputs of every
+port missing by about 6.0 ps of setup and 5.5 ps of hold at SS, and by 1.5 ps
+and 1.2 ps at TT, while they pass at FF. Each lane arc in the view runs from
+the ``fab_tx_clk_P`` pin, and the chip's 5% derate then counts the clock path
+that data and lane clock share inside the partition on both sides, with no
+credit for it (review R12). That credit is worth 9.3 ps at SS. The view
+cannot carry it, and the plan (Lane clocks, Bound through the view) shows
+that no output stage of the kit's cells passes through a view at SS. These
+misses are therefore pessimism of the view, not of the layout. The lane
+window should be judged flat, with the partition's netlist and SPEF read into
+each instance, or taken from the lane table above, which comes from such a
+run. The partition's own sign-off closes the window at its pins with the
+credit (+4.0 ps of setup and +4.8 ps of hold at SS).
+
 Sign-off's own extraction also leaves out the fabric nets that have no wire,
 since each top pin lies on its partition's pin.

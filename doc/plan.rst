@@ -637,6 +637,13 @@ Clocks
 The four input clocks are asynchronous to each other, and hold uncertainty is
 10 ps for all of them. Only ``tm_sync`` samples a signal of another domain.
 
+The lane clocks take 10 ps of setup uncertainty where their source takes 25 ps.
+The 25 ps of ``fab_tx_clk_P`` cover the fabric PLL's period jitter between one
+edge and the next. A lane output is checked against the same edge that
+launched it (see Lane clocks), so that jitter moves data and lane clock
+together and cancels. The 10 ps are kept for supply noise and crosstalk, which
+reach the two paths apart.
+
 Partition port budgets
 ----------------------
 
@@ -1012,16 +1019,113 @@ stage and leaves 3.4 ps of hold in ``shift`` at FF. The inverter and port
 buffer behind each data pin are also chosen for the widest window, which
 gained 0.4 ps.
 
-Passing through the view needs the sum of both arcs under about 300 ps less
-ten times the spread of the lane's data edges, since the setup and hold
-slacks add up to 30 ps less 10% of both arcs and that spread. Each arc holds
-the flop's clock-to-output of about 47 ps at SS, a port buffer and at least
-two clock stages, and the delay element makes the clock arc as long as the
-data arc. Through the view the kept layout misses by about 7 ps at SS and
-2 ps at TT (the run record gives sign-off's figures), and this item stays a
-listed miss with that cause. Flat timing, which credits the shared path, is
-the reference for the window at the top, and a script of ours writes the
-per-lane skew table at SS and FF for the fabric team.
+Bound through the view
+^^^^^^^^^^^^^^^^^^^^^^
+
+Through the view, each side of the window loses 5% of the data arc plus 5% of
+the clock arc, counted from the ``fab_tx_clk`` pin. Neither arc can be shorter
+than the stage that launches and drives the pin, so the window has a bound
+that no layout beats. On the layout of run r11 the worst lane bit at SS, with
+the top's port driver on the clock pin and no credit for the shared path, has
+these arcs (late delays, derate included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - delay
+     - path
+   * - clock pin and pin buffer (BUFx12, SLVT)
+     - 33.3 ps
+     - shared
+   * - lane leaf buffer (BUFx12, SLVT) and its net
+     - 37.8 ps
+     - shared
+   * - scan flop (SDFHx4, SLVT), clock to QN
+     - 47.0 ps
+     - data
+   * - inverter behind QN
+     - 5.8 ps
+     - data
+   * - port buffer (BUFx3, SLVT) and pin
+     - 22.8 ps
+     - data
+   * - whole lane clock arc through gate, two-cell delay element and port buffer
+     - 125.7 ps (early)
+     - clock
+
+The script ``scripts/lane_bound.tcl`` (``make lane-bound``) searches the kit
+for the shortest stage. It builds one port's four lanes from library cells
+with the partition's 18 flops and one gate per lane and times them as the top
+does through the view, with the derates, the 10 ps uncertainty and no credit.
+It tries every pin buffer, leaf buffer (or none), scan flop, port buffer and
+clock gate of SLVT, 11,520 stages in all, without the inverter (as if the lane
+registers stored the inverted data). A delay element in the clock moves setup
+by 0.95 of its delay and hold by 1.05, so the best an ideal element can do is
+added to each stage. The search runs twice, once with ideal wires and once
+with the mean wire loads of the routed partition, which the fixed pins force
+(11.1 fF behind the pin buffer and 2.4 fF on each leaf net, 12 um wide).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - best stage, worse side
+     - SS
+     - TT
+     - FF
+   * - ideal wires
+     - 0.0 ps
+     - +3.7 ps
+     - +6.0 ps
+   * - routed wire loads
+     - -0.7 ps
+     - +3.2 ps
+     - +5.5 ps
+   * - the stage in the layout, routed wire loads
+     - -1.3 ps
+     - +2.7 ps
+     - +5.2 ps
+   * - sign-off of the top, run r11
+     - -6.0 / -5.5 ps
+     - -1.5 / -1.2 ps
+     - pass
+
+The best stage at SS is an SDFHx4 flop, a BUFx6f port buffer and a BUFx12
+leaf. Even with ideal wires and an ideal element it only reaches the edge of
+the window, and with the wire loads that the pins force it misses by 0.7 ps.
+Wire resistance, the scan branch on each flop's output, a real delay element
+and the spread between a lane's 18 bits all come on top. No output stage of
+the kit's cells can pass through the view at SS, so a new stage was not
+built. At TT the bound leaves about 3 ps, but a stage that passes only at TT
+and FF would not close these checks.
+
+The 10 ps between the partition alone (+4.0 ps of setup at SS) and the top
+(-6.0 ps) are accounted for as follows. The credit for the shared path is
+9.3 ps, not the 5.2 ps that 5% of a 52 ps path would give. The shared path is
+about 58 ps at SS with the leaf's net, which makes 5.8 ps of derate. The other
+3.6 ps come from the kit's input capacitance ranges: the timer takes the low
+end of each pin's range for early delays and the high end for late ones, so
+the pin buffer with its eight loads and the leaf with its 19 are 3.6 ps apart even without a
+derate. The partition's view keeps both ends as separate arcs, and the top
+takes each arc in full. A further 1.4 ps is the clock pin's edge, because the
+view's constraints leave the port driver out while the top drives the pin
+from its own BUFx4. Timing the partition alone without the credit and with
+that driver gives -6.7 ps of setup and -6.0 ps of hold, against -6.0 and
+-5.5 ps in the top's sign-off. The view's tables, read at the top's edge and
+load, give back the last 0.7 and 0.5 ps. The same script writes the
+partition's slow view with derates of 0, 5 and 20%, and all 11,972 values of
+the lane pins' tables are equal in the three (a view with 2 fF more on a leaf
+net differs by 1.5 ps, so the comparison does see a change). The view carries
+no derate of its own, and no view that the flow writes can carry the credit.
+
+The lane outputs through the view therefore stay open at SS and TT, as
+'tool:' rows of the sign-off pending list. Sign-off times a level's block
+only through its view, and the view cannot express the credit that the
+partition's own timing and flat timing give. The reference for the window is
+the partition's own lane window in its sign-off run, flat timing at SS and FF
+across both levels, and the lane table, which ``make signoff`` all runs.
 
 Power
 -----

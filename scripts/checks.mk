@@ -82,3 +82,36 @@ abutted-nets:
 	  --block-lef build/tm_port/views/tm_port.lef
 
 FORCE:
+
+# Bound on the lane window through the partition's timing view, with the evidence behind it
+# The best stage of the kit's cells is searched at each corner, then the routed partition is
+# timed with and without the shared-path credit, and its view written with three derates.
+LANE_BOUND_DIR ?= build/lane_bound
+LANE_BOUND_ODB ?= build/tm_port/final/tm_port.final.odb
+LANE_BOUND_SPEF_DIR ?= build/signoff/tm_port/parasitics
+LANE_BOUND_ENV = env FLOW_DIR=$(CURDIR)/flow BOUND_OUT=$(LANE_BOUND_DIR) CHECK_ODB=$(LANE_BOUND_ODB)
+
+.PHONY: lane-bound
+lane-bound:
+	@mkdir -p $(LANE_BOUND_DIR)
+	@rm -f $(LANE_BOUND_DIR)/*.rpt
+	@status=0; \
+	for corner in SS TT FF; do \
+	  ( $(LANE_BOUND_ENV) FLOW_CORNER=$$corner BOUND_STEP=wires CHECK_SPEF=$(LANE_BOUND_SPEF_DIR)/$$corner.spef \
+	      $(PNR) -exit scripts/lane_bound.tcl > $(LANE_BOUND_DIR)/wires_$$corner.log 2>&1 && \
+	    $(LANE_BOUND_ENV) FLOW_CORNER=$$corner BOUND_STEP=bound \
+	      $(PNR) -exit scripts/lane_bound.tcl > $(LANE_BOUND_DIR)/bound_$$corner.log 2>&1 ) & \
+	done; \
+	for tag in func views; do \
+	  $(LANE_BOUND_ENV) FLOW_CORNER=SS BOUND_STEP=arcs BOUND_TAG=$$tag BOUND_SDC=constraints/tm_port_$$tag.sdc \
+	    CHECK_SPEF=$(LANE_BOUND_SPEF_DIR)/SS.spef \
+	    $(PNR) -exit scripts/lane_bound.tcl > $(LANE_BOUND_DIR)/arcs_$$tag.log 2>&1 || status=1; \
+	done; \
+	$(LANE_BOUND_ENV) FLOW_CORNER=SS FLOW_VIEWS_SDC=constraints/tm_port_views.sdc CHECK_SPEF=$(LANE_BOUND_SPEF_DIR)/SS.spef \
+	  $(PNR) -exit scripts/view_derates.tcl > $(LANE_BOUND_DIR)/view_derates.log 2>&1 || status=1; \
+	wait; \
+	for report in lane_bound_SS lane_bound_TT lane_bound_FF lane_arcs_SS_func lane_arcs_SS_views view_derates; do \
+	  test -s $(LANE_BOUND_DIR)/$$report.rpt || { echo "lane-bound: $$report.rpt missing"; status=1; }; \
+	done; \
+	grep -h '^best\|^shared-path\|^derate\|^contrast' $(LANE_BOUND_DIR)/*.rpt; \
+	exit $$status
