@@ -86,12 +86,12 @@
       "+test=hot_port",
       "+test=single_queue",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb +link_parity_fault=7",
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=buffer_full",
       "+test=apb",
-      "+test=errors"
+      "+test=limits_and_errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -144,14 +144,14 @@ also runs a mutant of the model without it, which must fail.
      - high
      - Count frames carry the frames sent per destination, and the fabric
        corrects its received count from them.
-     - test=errors
+     - test=limits_and_errors
    * - S4
      - A receive reset released in the middle of a message makes the port read
        the following bytes one byte off, with wrong limits.
      - high
      - Messages are three bytes followed by a gap, other runs are ignored, and
        the lane is ignored after a reset until valid is seen low.
-     - test=reset_rx, test=errors, ``model/credit.m``
+     - test=reset_rx, test=limits_and_errors, ``model/credit.m``
    * - S5
      - A transmit reset cuts a packet, and after the restart the next cells of
        that queue join the fabric's partial packet into one wrong packet.

@@ -785,10 +785,14 @@ Collisions
        link is up it restarts the link.
    * - transmit reset, or a fabric reset while the link is up, with cells in
        flight
-     - Cells in the port's FIFO are lost. Cells in the top's pipeline, ready
-       queue and MC reads are discarded at the top and counted in
-       CELLS_DISCARDED_P. Each queue of the port restarts at a packet boundary
-       after the link comes up again.
+     - Cells in the port's FIFO are lost, at most 2 x FIFO_DEPTH (14) in one
+       restart. Each cell fills one or two beat slots, so the bound is reached
+       only when every cell there has 32 bytes or less. The frame being sent
+       adds none, because a slot that it has emptied takes a new beat only
+       from a later MC read, which arrives after the frame has left the lanes.
+       Cells in the top's pipeline, ready queue and MC reads are discarded at
+       the top and counted in CELLS_DISCARDED_P. Each queue of the port
+       restarts at a packet boundary after the link comes up again.
    * - NP beats during and after a core reset
      - No beat is accepted during the reset and initialization. The first
        packet or packet tail after it is discarded, which can drop one

@@ -95,10 +95,3 @@ reason = "the held access, taken by the core side once the synchronized request 
 scheme = "qualified"
 from = ["u_apb_regs.response_error", "u_apb_regs.response_rdata"]
 reason = "the held answer, taken by the APB side once the synchronized acknowledge level changes"
-
-# Runs beyond the twelve of the design's bench, from the same testbench
-[[extra_bench]]
-top = "thermal_tm_tb"
-files = ["tb/tm_tb_pkg.sv", "tb/tm_tb_memory_controller.sv", "tb/tm_tb_np_driver.sv", "tb/tm_tb_fabric.sv", "tb/tm_tb_port_checks.sv", "tb/thermal_tm_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=limits"]

@@ -99,16 +99,3 @@ reason = "Gray-coded FIFO pointers, the FIFOs' two-sided reset handshakes, and t
 scheme = "qualified"
 from = ["u_fifo.g_slot[*].slot_value", "u_credit_rx.u_message_fifo.entry"]
 reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
-
-# Runs beyond the twelve of the design's bench, from the top's testbench around the partition
-[[extra_bench]]
-top = "thermal_tm_tb"
-files = [
-  "rtl/tm_pkg.sv", "rtl/tm_sync.sv", "rtl/tm_reset_sync.sv", "rtl/tm_clock_gate.sv", "rtl/tm_link_sram.sv",
-  "rtl/tm_queue_regfile.sv", "rtl/tm_buffer_manager.sv", "rtl/tm_bank_scheduler.sv", "rtl/tm_dequeue_scheduler.sv",
-  "rtl/tm_segmenter.sv", "rtl/tm_read_path.sv", "rtl/tm_apb_regs.sv", "rtl/thermal_tm.sv",
-  "tb/tm_tb_pkg.sv", "tb/tm_tb_memory_controller.sv", "tb/tm_tb_np_driver.sv", "tb/tm_tb_fabric.sv",
-  "tb/tm_tb_port_checks.sv", "tb/thermal_tm_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=limits"]

@@ -65,8 +65,10 @@ module thermal_tm_tb;
   string       test_name = "workload";
   int          expected_session [NUM_PORTS];
   int          link_restarts [NUM_PORTS];
+  int unsigned cells_lost_restarts [NUM_PORTS];
   int unsigned frames_target [NUM_PORTS][NUM_DESTS];
   real         lowest_rate;
+  bit          rx_clock_stopped [NUM_PORTS];
 
   thermal_tm dut (
     .core_clk         (core_clk),
@@ -242,13 +244,17 @@ module thermal_tm_tb;
       end
     end
 
+    // A stopped receive clock holds its level and keeps its phase
     initial begin
       real next_edge;
       fab_rx_clk[port] = 0;
+      rx_clock_stopped[port] = 0;
       next_edge = (0.23 + 0.19 * port) * period_scale();
       forever begin
         #(next_edge - $realtime);
-        fab_rx_clk[port] = ~fab_rx_clk[port];
+        if (!rx_clock_stopped[port]) begin
+          fab_rx_clk[port] = ~fab_rx_clk[port];
+        end
         next_edge += (0.4005 + 0.0005 * port) * period_scale();
       end
     end
@@ -519,6 +525,7 @@ module thermal_tm_tb;
     trc_limit = 4;
     for (int port = 0; port < NUM_PORTS; port++) begin
       expected_session[port] = next_session(expected_session[port]);
+      cells_lost_restarts[port] = 0;
     end
   endtask
 
@@ -540,6 +547,7 @@ module thermal_tm_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       expected_session[port] = next_session(fabric_session_at_reset[port]);
       link_restarts[port] = 0;
+      cells_lost_restarts[port] = 0;
     end
     #(0.1);
     core_rst_n = 0;
@@ -567,6 +575,23 @@ module thermal_tm_tb;
     wait_links_up(3000.0);
     #(100.0);
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
+  endtask
+
+  // Every domain and the fabric back in reset, with the fabric's settings at
+  // their defaults, so that power_on can start a second part of a run
+  task automatic power_off();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    fabric_rst_n = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      fab_tx_rst_n[port] = 0;
+      fab_rx_rst_n[port] = 0;
+    end
+    core_reset();
+    settings_default();
+    trc_limit = 4;
+    check_reuse = 1;
   endtask
 
   // Transmit reset of the chosen ports, with no cell in flight to them
@@ -630,6 +655,43 @@ module thermal_tm_tb;
     end
   endtask
 
+  // Cells lost to one link restart with cells in flight. While the link is
+  // down the top passes the port no cell and the lanes carry no data frame,
+  // so CELLS_OUT less the frames received holds still until the fabric takes
+  // the next init frame.
+  task automatic count_restart_loss(int port);
+    logic [31:0] value;
+    int unsigned lost;
+    realtime     deadline;
+
+    deadline = $realtime + 200.0;
+    do begin
+      apb_read(REG_PORT_STATUS + 4 * port, value);
+      if (value[0] && $realtime > deadline) begin
+        fail($sformatf("port %0d: link still up 200 ns after its restart", port));
+        return;
+      end
+    end while (value[0]);
+
+    apb_read(REG_CELLS_OUT + 4 * port, value);
+    if (fabric_initialized[port]) begin
+      fail($sformatf("port %0d: link initialized again before its lost cells were counted", port));
+      return;
+    end
+    if (frames_received[port] + cells_lost_restarts[port] > value) begin
+      fail($sformatf("port %0d: %0d cells passed to the port, %0d data frames received and %0d cells lost before",
+                     port, value, frames_received[port], cells_lost_restarts[port]));
+      return;
+    end
+    lost = value - frames_received[port] - cells_lost_restarts[port];
+    $display("port %0d: %0d cells lost to a link restart", port, lost);
+    if (lost > RESTART_LOST_CELLS) begin
+      fail($sformatf("port %0d: a link restart lost %0d cells, more than the %0d beat slots of its FIFO",
+                     port, lost, RESTART_LOST_CELLS));
+    end
+    cells_lost_restarts[port] += lost;
+  endtask
+
   // Wait until every destination of every port has its frames_target frames
   task automatic wait_dest_frames(real timeout_ns, string what);
     realtime deadline;
@@ -674,7 +736,7 @@ module thermal_tm_tb;
 
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_00F1);
     apb_expect(REG_FREE_CELLS, 32'h0000_7FFF, IDLE_FREE_CELLS);
-    apb_expect(REG_PARITY_ERRORS, 32'hFFFF_FFFF, 32'd0);
+    apb_expect(REG_PARITY_ERRORS, 32'hFFFF_FFFF, parity_errors_due);
     apb_expect(REG_PACKETS_IN, 32'hFFFF_FFFF, packets_admitted - packets_lost_admission);
     apb_expect(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, packets_lost_admission + reset_discards);
 
@@ -687,11 +749,10 @@ module thermal_tm_tb;
         fail($sformatf("port %0d: %0d cells out and %0d discarded, but %0d cells were admitted",
                        port, cells_out, cells_discarded, cells_admitted[port] - cells_lost_admission[port]));
       end
-      // A link restart may flush the port's FIFO and cut one frame
-      if (frames_received[port] > cells_out
-          || cells_out - frames_received[port] > (FIFO_BEATS + 1) * link_restarts[port]) begin
-        fail($sformatf("port %0d: %0d cells passed to the port, %0d data frames received",
-                       port, cells_out, frames_received[port]));
+      // Cells are lost only to the restarts, each counted while its link was down
+      if (frames_received[port] + cells_lost_restarts[port] != cells_out) begin
+        fail($sformatf("port %0d: %0d cells passed to the port, %0d data frames received and %0d cells lost to link restarts",
+                       port, cells_out, frames_received[port], cells_lost_restarts[port]));
       end
       if (link_restarts[port] == 0 && cells_discarded != discards_due[port]) begin
         fail($sformatf("port %0d: %0d cells discarded, %0d left of packets cut with nothing in flight",
@@ -1047,15 +1108,84 @@ module thermal_tm_tb;
     end
     wait_init_done();
     wait_links_up(3000.0);
+
+    // Port 1 puts its receive lane in reset and stops its clock on a falling
+    // edge, so the receive side of the credit FIFO never sees a reset. The
+    // core reset that follows must leave port 1 down with no credit message
+    // taken until the clock runs again and its reset ends, while the other
+    // links come up and carry traffic.
+    for (int index = 0; index < 300; index++) begin
+      send(spread_queue(index + 11), 1 + (index * 37) % 300);
+    end
+    #(400.0);
+    @(negedge fab_rx_clk[1]);
+    fab_rx_rst_n[1] = 0;
+    rx_clock_stopped[1] = 1;
+    #(50.0);
+    assert_core_reset();
+    wait_core_cycles(120);
+    release_core_reset();
+    fork
+      wait_init_done();
+      expect_links_idle();
+    join
+    for (int index = 0; index < 200; index++) begin
+      send(spread_queue(index + 5), 1 + (index * 53) % 400);
+    end
+    deadline = $realtime + 3000.0;
+    while (!(fabric_initialized[0] && fabric_initialized[2] && fabric_initialized[3])) begin
+      #(10.0);
+      if ($realtime > deadline) begin
+        fail("reset_core: links 0, 2 and 3 not initialized with port 1's receive clock stopped");
+        break;
+      end
+    end
+    #(500.0);
+    apb_expect(REG_STATUS, 32'h0000_00F1, 32'h0000_00D1);
+    apb_expect(REG_PORT_STATUS + 4, 32'hFFFF_0001, 32'h0000_0000);
+    if (fabric_initialized[1]) begin
+      fail("reset_core: port 1 sent an init frame with its receive clock stopped");
+    end
+    rx_clock_stopped[1] = 0;
+    #(150.0);
+    fab_rx_rst_n[1] = 1;
+    wait_links_up(3000.0);
     finish_run(20000.0);
   endtask
 
-  // APB reset in the middle of accesses, with traffic running
+  // Link entries with bad parity, from the link RAM model's fault option
+  // (+link_parity_fault=N). The model inverts the parity bit of each entry
+  // that links a whole packet of N bytes. The entry is still used as read,
+  // so the packet must arrive intact, and PARITY_ERRORS must count one error
+  // for it. The packets go one at a time into an idle block, so that each
+  // entry is read from the link RAM and not from the write buffer.
+  task automatic parity_faults();
+    logic [7:0]  queues [3];
+    int unsigned fault_bytes;
+    queues = '{queue_of(0, 2, 1), queue_of(1, 7, 3), queue_of(3, 13, 0)};
+    if (!$value$plusargs("link_parity_fault=%d", fault_bytes) || fault_bytes < 1 || fault_bytes > 39) begin
+      fail("reset_apb: the run needs +link_parity_fault=N, with N from 1 to 39 as no other packet has that length");
+      return;
+    end
+
+    // The first packet after the core reset is dropped by the design
+    send(queue_of(0, 0, 0), 64);
+    foreach (queues[index]) begin
+      send(queues[index], fault_bytes);
+      wait_drained(2000.0);
+      parity_errors_due++;
+      apb_expect(REG_PARITY_ERRORS, 32'hFFFF_FFFF, parity_errors_due);
+    end
+  endtask
+
+  // APB reset in the middle of accesses, with traffic running. The parity
+  // errors counted first must survive the APB resets.
   task automatic run_reset_apb();
     logic [31:0] data;
     bit          error;
     bit          aborted;
     power_on();
+    parity_faults();
     for (int index = 0; index < 900; index++) begin
       send(spread_queue(index * 5), 40 + index % 90);
     end
@@ -1241,8 +1371,13 @@ module thermal_tm_tb;
       // session's limits
       ignore_init_until[1] = $realtime + 700.0;
       assert_tx_reset(1);
-      repeat (holds[round]) @(negedge fab_tx_clk[1]);
-      fab_tx_rst_n[1] = 1;
+      fork
+        begin
+          repeat (holds[round]) @(negedge fab_tx_clk[1]);
+          fab_tx_rst_n[1] = 1;
+        end
+        count_restart_loss(1);
+      join
       deadline = $realtime + 3000.0;
       while (!fabric_initialized[1]) begin
         #(10.0);
@@ -1314,6 +1449,7 @@ module thermal_tm_tb;
     link_restarts[2]++;
     expected_session[2] = next_session(fabric_session_at_reset[2]);
     #(10.0);
+    count_restart_loss(2);
     deadline = $realtime + 5000.0;
     while (!fabric_initialized[2]) begin
       #(10.0);
@@ -1358,7 +1494,10 @@ module thermal_tm_tb;
         fabric_reset_request[port] = 1;
         link_restarts[port]++;
         expected_session[port] = next_session(fabric_session_at_reset[port]);
-        #(150.0);
+        fork
+          #(150.0);
+          count_restart_loss(port);
+        join
       end
     end
     deadline = $realtime + 5000.0;
@@ -1510,7 +1649,7 @@ module thermal_tm_tb;
   endtask
 
   // Corrupted frames and credit messages on port 0
-  task automatic run_errors();
+  task automatic errors_part();
     int faults [3] = '{FAULT_NIBBLE, FAULT_LONG, FAULT_SHORT};
     room[0][3] = 2;
     consume_interval[0][3] = 30;
@@ -1535,7 +1674,6 @@ module thermal_tm_tb;
     if (frames_corrupted[0] != corrupt_limit[0]) begin
       fail($sformatf("errors: %0d frames dropped as corrupted, expected %0d", frames_corrupted[0], corrupt_limit[0]));
     end
-    finish_run(10000.0);
   endtask
 
   // Limits of each destination on their own and in a new session. On every
@@ -1548,7 +1686,7 @@ module thermal_tm_tb;
   // packet behind it. After the restart its skip picks are the only picks
   // in the block, one every other cycle, and only the cut packet's cells
   // may be discarded.
-  task automatic run_limits();
+  task automatic limits_part();
     localparam int HELD_ROOM = 2;
     localparam int BUSY_ROOM = 48;
     localparam int BUSY_PACKETS = 12;
@@ -1612,6 +1750,19 @@ module thermal_tm_tb;
         consume_interval[port][dest] = 1;
       end
     end
+  endtask
+
+  // The limits, then the errors after a second power-up. The first part is
+  // drained and checked in full before every domain and the fabric go back
+  // into reset.
+  task automatic run_limits_and_errors();
+    limits_part();
+    wait_drained(10000.0);
+    final_check();
+    check_registers();
+    $display("limits part done at %0.1f ns with %0d failures", $realtime, failures);
+    power_off();
+    errors_part();
     finish_run(10000.0);
   endtask
 
@@ -1630,8 +1781,7 @@ module thermal_tm_tb;
       "reset_rx": run_reset_rx();
       "buffer_full": run_buffer_full();
       "apb": run_apb();
-      "errors": run_errors();
-      "limits": run_limits();
+      "limits_and_errors": run_limits_and_errors();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         report_and_finish();

@@ -8,7 +8,9 @@ package tm_tb_pkg;
   localparam int NUM_CELLS = 16384;
   localparam int CELL_BYTES = 64;
   localparam int MC_LATENCY = 12;
-  localparam int FIFO_BEATS = 12;
+  // A link restart loses at most one cell per beat slot of the port's FIFO
+  localparam int FIFO_DEPTH = 7;
+  localparam int RESTART_LOST_CELLS = 2 * FIFO_DEPTH;
   localparam int CREDIT_MOD = 4096;
   localparam int MAX_FAILURES = 20;
 
@@ -148,6 +150,7 @@ package tm_tb_pkg;
   bit          admission_may_drop = 0;
   realtime     lossy_until [NUM_PORTS];
 
+  int unsigned parity_errors_due = 0;
   int unsigned pending_required = 0;
   int unsigned packets_delivered = 0;
   int unsigned packets_lost_reset = 0;
@@ -251,6 +254,7 @@ package tm_tb_pkg;
       open_packet[queue] = 0;
     end
     pending_required = 0;
+    parity_errors_due = 0;
     packets_admitted = 0;
     packets_lost_admission = 0;
     reset_discards = 0;

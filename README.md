@@ -23,8 +23,9 @@ command ('tool:' rows) and on the lane outputs timed through the partition's
 view, a listed miss. Every own check of the project passed in that run. All
 figures below come from that run (r11) unless a row says otherwise.
 
-The RTL is frozen at commit 3b9455f, the last change to `rtl/` and `macros/`,
-and the outlines are frozen at those of r08 and r09 (partition 60.048 x
+The RTL is frozen at commit 3b9455f, the last change to `rtl/`. Since release
+1.0 the link RAM's simulation model in `macros/` takes an option that corrupts
+the parity of chosen link entries, for the testbench alone. The outlines are frozen at those of r08 and r09 (partition 60.048 x
 86.130 um, top 298.080 x 302.400 um). Every shape of both GDS files lies
 inside its outline (`make outline`).
 
@@ -74,14 +75,15 @@ nothing to repair.
 
 Open, each a row of `signoff/pending`:
 
-- The lane outputs timed at the top through the partition's view miss by
-  6.0 ps (setup) and 5.5 ps (hold) at SS and by 1.5 ps and 1.2 ps at TT
-  (review R12). The top derates each whole lane arc by 5% with no credit
-  for the clock path that data and lane clock share inside the partition,
-  and no view that the flow writes carries that credit. Three lane clock
-  structures were tried (plan, Lane clocks), which took the miss at SS from
-  about 13 ps to about 7 ps in the project's own timing. The partition's own
-  lane window and flat timing, both met, are the reference.
+- The lane outputs timed at the top through the partition's view ('tool:'
+  rows) miss by 6.0 ps (setup) and 5.5 ps (hold) at SS and by 1.5 ps and
+  1.2 ps at TT (review R12). Sign-off times the partition only through its
+  view, and the view cannot carry the credit for the clock path that data
+  and lane clock share inside the partition. `make lane-bound` shows that no
+  output stage of the kit's cells passes through a view at SS, even with
+  ideal wires (plan, Lane clocks, Bound through the view). Stand-ins: the
+  partition's own lane window in its sign-off run, flat timing at SS and FF,
+  and the lane table.
 - Parasitics at the top ('tool:' row). The check's extraction writes no
   parasitics for the 348 nets whose fabric port lies on a partition's pin with
   no wire between. Stand-in: `make abutted-nets`, which shows that every net
@@ -91,11 +93,12 @@ Open, each a row of `signoff/pending`:
   Stand-in: the partition's own port-buffer item, which passes in its whole
   run.
 
-The testbench has no pending rows. Four mutants of the top and one of the
-partition survive (three of the partition at a release, which counts only the
-design's own twelve bench runs), each explained in the run record of r10. The bench
-accepts up to 13 cells lost per link restart where the port's FIFO holds 7,
-a known weakness listed in `tb/README.rst`. The multicycle
+The testbench has no pending rows. Its twelve runs, which a release counts,
+hold every check, the former extra run `limits` included. Three mutants of
+the top (3, 8 and 20) and one of the partition (1) survive, each listed with
+its reason in `tb/README.rst`. The bench counts the cells lost at each link
+restart and holds them to the bound of the interface document, 14 cells (one
+for each beat slot of the port's FIFO). The multicycle
 settings of the lane outputs rest on the written argument in the plan's
 section Lane clocks and on the lane-skew script, which measures the window
 without them.
