@@ -36,3 +36,6 @@ r12,da45465,tm_port,signoff,32.4,0,5.7,0,0,5015,r12_release_check.rst
 r12,da45465,thermal_tm,signoff,28.4,0,9.9,0,0,89087,r12_release_check.rst
 r12-t1,4d06c21,thermal_tm,release (FAIL: timing audit timed out at patience 3 under load),,,,0,0,89087,r12_release_check.rst
 r12-t2,4d06c21 (working tree),thermal_tm,release (patience 5; fails only on the three open items),,,,0,0,89087,r12_release_check.rst
+r13,94b28a9,tm_port,lane bound on the layout of r11 (no layout change),,,,,,,r13_lane_bound.rst
+r13-b,02d6e66,thermal_tm,testbench (design and bench only),,,,,,,r13_lane_bound.rst
+r13-b,02d6e66,tm_port,testbench (design and bench only),,,,,,,r13_lane_bound.rst
