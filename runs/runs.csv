@@ -39,3 +39,7 @@ r12-t2,4d06c21 (working tree),thermal_tm,release (patience 5; fails only on the 
 r13,94b28a9,tm_port,lane bound on the layout of r11 (no layout change),,,,,,,r13_lane_bound.rst
 r13-b,02d6e66,thermal_tm,testbench (design and bench only),,,,,,,r13_lane_bound.rst
 r13-b,02d6e66,tm_port,testbench (design and bench only),,,,,,,r13_lane_bound.rst
+r14,02d6e66,tm_port,signoff,32.4,0,5.7,0,0,5015,r14_release.rst
+r14,02d6e66,thermal_tm,signoff,28.4,0,9.9,0,0,89087,r14_release.rst
+r14-p,02d6e66,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r14_release.rst
+r14-t,02d6e66,thermal_tm,release (fails only on the three open items),,,,0,0,89087,r14_release.rst

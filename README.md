@@ -12,16 +12,17 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r11: the link macros in facing pairs around the central
+The routed top of run r14: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. One `make signoff` from a clean checkout of
-commit 4d06c21, with an empty `build/`, rebuilt both levels from RTL to GDS and
-gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN for the top
-`thermal_tm`. The top is open on two items that are faults of the sign-off
-command ('tool:' rows) and on the lane outputs timed through the partition's
-view, a listed miss. Every own check of the project passed in that run. All
-figures below come from that run (r11) unless a row says otherwise.
+release 1.1 (commit 02d6e66), with an empty `build/`, rebuilt both levels from
+RTL to GDS and gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN
+for the top `thermal_tm`. The top is open on three items, each a 'tool:' row
+with a stand-in: the lane outputs timed through the partition's view, the
+parasitics of the abutted fabric nets, and port buffers on those nets. Every
+own check of the project passed in that run. All figures below come from that
+run (r14) unless a row says otherwise.
 
 The RTL is frozen at commit 3b9455f, the last change to `rtl/`. Since release
 1.0 the link RAM's simulation model in `macros/` takes an option that corrupts
@@ -34,13 +35,13 @@ inside its outline (`make outline`).
 Timing rests on the macros' typical-only views, derated by 10%, so the top's
 figures around the macros are estimates.
 
-| target | required | measured (r11) |
+| target | required | measured (r14) |
 |---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
 | core_clk, partition | 1.0 GHz at SS | met: setup +4.0 ps (lane window, SS), hold +4.8 ps (sign-off) |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
 | all clocks, flat across both levels | as above | met: core_clk setup +34.2 ps (SS), hold +5.7 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
-| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12) |
+| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12, 'tool:' rows) |
 | lane data against lane clock at the pins | within 25 ps, SS and FF | -0.6 to +1.4 ps (SS), -3.0 to +2.9 ps (FF), flat |
 | lane to lane in one port | within 150 ps | 1.5 ps (SS), 2.7 ps (FF), lane table |
 | core_clk inside the partition | 250 ps, 50 ps skew | 162.5 to 174.0 ps, skew 11.5 ps (SS) |
@@ -58,11 +59,11 @@ figures around the macros are estimates.
 | static IR drop | 2.0% top, 1.0% partition | 0.85% top, 0.30% partition |
 | power | no target | 97.5 mW with each partition at 5.4 mW (sign-off's power check) |
 | coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30, partition 29 of 30; control 20 of 20 at both |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, partition 29 of 30, from the twelve bench runs alone; control 20 of 20 at both |
 
 ## What is closed and what is open
 
-Closed in r11: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+Closed in r14: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
 every item of the top's run but the three below, and every own check: flat
 timing at SS and FF in both modes, the lane table, the clock reports of each
 level and flat, SLVT share, utilization and channels, scan shift of all 16
@@ -118,8 +119,10 @@ ends with a line `ci: N passed, N failed`.
 
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
 levels to GDS, with an ECO stage on each routed database), `make signoff`
-(both levels from RTL to GDS, `signoff run --record` at both levels, and the
-project's own checks), `make lane-table` (the fabric team's lane table in
+(both levels from RTL to GDS, `signoff run --record` at both levels, the
+project's own checks and `make lane-bound`), `make lane-bound` (the best lane
+window of any output stage through the partition's view, with its evidence,
+in `build/lane_bound`), `make lane-table` (the fabric team's lane table in
 `doc/lane_table.rst`), and `make handoff` (GDS, databases, LEF, Liberty at SS,
 TT and FF, netlists, SPEF, SDC and the lane table in `build/handoff`, with a
 manifest of sizes and checksums).
@@ -130,10 +133,47 @@ tools described in `tools/README.rst`, together with OpenROAD, OpenSTA,
 KLayout, Verilator, Python 3 and rumur for the models. `build/` holds every
 result and can be a link to a cache folder.
 
+## Release 1.1
+
+Release 1.1 is commit 02d6e66. Since release 1.0 (da45465) it changes no RTL
+and no layout. The constraints gained comments only, and a clean rebuild gives
+the 103 netlists, databases, DEF, GDS, SPEF, LEF and Liberty files of 1.0 with
+the same content. What changed:
+
+- The lane outputs through the partition's view are 'tool:' rows. The plan
+  (Lane clocks, Bound through the view) derives the best window that any
+  output stage of the kit's cells gives through a view, 0.0 ps at SS with
+  ideal wires, and accounts for the 10 ps between the partition alone and
+  the top. `make lane-bound`, which `make signoff` now runs, repeats the
+  search and writes the evidence. The plan's clock table and the SDC give
+  the reason for the lane clocks' 10 ps of uncertainty.
+- The testbench's twelve runs now hold every check, so a release counts
+  them all. The former extra run `limits` shares a run with `errors`, a
+  parity fault injected through the link RAM's model catches the top's
+  mutant 27, and each link restart's lost cells are counted and held to the
+  bound that the interface document now gives (14 cells).
+- The integration notes say what a chip timed with the partition's view
+  will show on the lane outputs, and why.
+
+Run r14 is `make signoff` from a clean checkout of 02d6e66 with an empty
+`build/`. Its figures are those in the table above. `signoff run --release`
+gave SIGNOFF PASS for the partition (28 passed) and SIGNOFF FAIL for the
+top on its three open items alone (27 passed, record matched), since a
+release allows nothing open. `make handoff` there wrote 25 files. Against
+release 1.0, 20 are the same, the four functional and shift SDC files differ
+by their new comments, and the lane table by the lines that name the commit
+(manifests in `runs/handoff_manifest.txt` and
+`runs/handoff_manifest_1.1.txt`). The runs are recorded in
+`runs/r14_release.rst`.
+
+What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
+and in its release run. What stays open: the top `thermal_tm`, on the three
+'tool:' rows above.
+
 ## Release 1.0
 
-Release 1.0 is the commit "Release 1.0" that adds this section, tagged
-`v1.0`. Its RTL, testbench, constraints, flow, settings and sign-off
+Release 1.0 is commit da45465 ("Release 1.0"), which was tagged `v1.0` where
+it was made. A tag does not travel with a clone, so the hash names it. Its RTL, testbench, constraints, flow, settings and sign-off
 configurations are those of commit 4d06c21, from which the clean
 `make signoff` of run r11 built both levels. The release adds the run's
 records, the lane table and the picture of that layout, the figures in the
