@@ -97,7 +97,8 @@ Open, each a row of `signoff/pending`:
 The testbench has no pending rows. Its twelve runs, which a release counts,
 hold every check, the former extra run `limits` included. Three mutants of
 the top (3, 8 and 20) and one of the partition (1) survive, each listed with
-its reason in `tb/README.rst`. The bench counts the cells lost at each link
+its reason in `tb/README.rst`. The equivalence checker gave no answer on any
+of 1, 3 and 20 (runs r13 and r15). The bench counts the cells lost at each link
 restart and holds them to the bound of the interface document, 14 cells (one
 for each beat slot of the port's FIFO). The multicycle
 settings of the lane outputs rest on the written argument in the plan's
@@ -169,6 +170,13 @@ by their new comments, and the lane table by the lines that name the commit
 What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
 and in its release run. What stays open: the top `thermal_tm`, on the three
 'tool:' rows above.
+
+Run r15 repeated `make signoff` on a new machine under version 1.6d of the
+sign-off command, whose notes on closing had been corrected, from commit
+f41117b (the release's inputs with later records). It gave the same verdicts,
+the same three 'tool:' rows with the same figures, and a hand-off whose 24
+layout, view and constraint files match release 1.1 byte for byte
+(`runs/r15_rebuild.rst`).
 
 ## Release 1.0
 
