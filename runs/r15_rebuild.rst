@@ -86,6 +86,14 @@ closing lines are in ``tools/logs/mutant_equivalence.txt``.
      - the partition with its three clocks tied
      - equivalent, 7 s
      - no answer after 21.2 min
+   * - top 3
+     - buffer manager and both schedulers, as above
+     - (as above)
+     - no answer after 94 min (budget 9,000 s)
+   * - top 20
+     - the partition that holds it
+     - (as above)
+     - no answer after 94 min (budget 9,000 s)
    * - top 20
      - the message FIFO alone
      - equivalent, 2 s
@@ -100,6 +108,6 @@ reported that its reset length setting did not take effect with several
 clocks (the run starts from reset with no tick counted), which we did not
 pursue.
 
-What was not run: a longer budget on the top, and mutant 8 (a counter
-carry, which no bench run of 40 s can reach) and the partition's mutant 1
-(run in r13).
+What was not run: a budget beyond 1,800 s on the whole top, mutant 8 (a
+counter carry, which no bench run of 40 s can reach), and the partition's
+mutant 1 (run in r13).
