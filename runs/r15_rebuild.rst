@@ -103,10 +103,10 @@ None of these shows a mutant equivalent, so both stay survivors in
 ``tb/README.rst``. The FIFO's difference needs a reset that reaches its
 read side alone for one cycle. In the partition that FIFO feeds only the
 link controller, which the same core reset holds in DOWN, so the trace says
-nothing about the partition's outputs. In the partition runs the checker
-reported that its reset length setting did not take effect with several
-clocks (the run starts from reset with no tick counted), which we did not
-pursue.
+nothing about the partition's outputs. With several clocks the checker's
+pass line says that the run starts from reset with no clock tick counted,
+so the jobs' reset length of 8 ticks did not apply there. We did not
+pursue this.
 
 What was not run: a budget beyond 1,800 s on the whole top, mutant 8 (a
 counter carry, which no bench run of 40 s can reach), and the partition's
