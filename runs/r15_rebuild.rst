@@ -58,7 +58,8 @@ Survivors in the equivalence checker
 Mutants 3 and 20 of the top had not been run through the equivalence
 checker. Each job compared a netlist of the mutated RTL with the original
 RTL from reset, with free registers, every clock listed, glitch rules off
-and ``test_mode`` and ``scan_en`` held at 0. Each was first run on the
+and ``test_mode`` and ``scan_en`` held at 0, with a budget of 1,800 s
+unless the table says otherwise. Each was first run on the
 unmutated netlist, where it passed. The jobs and their inputs were built by
 hand in a scratch folder and are not kept in the repository. The checker's
 closing lines are in ``tools/logs/mutant_equivalence.txt``.
@@ -73,27 +74,20 @@ closing lines are in ``tools/logs/mutant_equivalence.txt``.
    * - top 3
      - the top, partitions as boxes
      - equivalent, 13 s
-     - no answer after 23.5 min (budget 1,800 s)
+     - no answer after 23.5 min
    * - top 3
      - buffer manager, bank and dequeue schedulers, other inputs free
      - equivalent, 12 s
-     - no answer after 22.5 min, and 27.6 min with coupled power-up
+     - no answer after 22.5 min, 27.6 min with coupled power-up, and 94 min
+       with a budget of 9,000 s
    * - top 20
      - the partition that holds it
      - equivalent, 10.5 s
-     - no answer after 22.4 min
+     - no answer after 22.4 min, and 94 min with a budget of 9,000 s
    * - top 20
      - the partition with its three clocks tied
      - equivalent, 7 s
      - no answer after 21.2 min
-   * - top 3
-     - buffer manager and both schedulers, as above
-     - (as above)
-     - no answer after 94 min (budget 9,000 s)
-   * - top 20
-     - the partition that holds it
-     - (as above)
-     - no answer after 94 min (budget 9,000 s)
    * - top 20
      - the message FIFO alone
      - equivalent, 2 s
@@ -102,11 +96,13 @@ closing lines are in ``tools/logs/mutant_equivalence.txt``.
 None of these shows a mutant equivalent, so both stay survivors in
 ``tb/README.rst``. The FIFO's difference needs a reset that reaches its
 read side alone for one cycle. In the partition that FIFO feeds only the
-link controller, which the same core reset holds in DOWN, so the trace says
-nothing about the partition's outputs. With several clocks the checker's
-pass line says that the run starts from reset with no clock tick counted,
-so the jobs' reset length of 8 ticks did not apply there. We did not
-pursue this.
+link controller, which the same core reset holds in DOWN, so by the RTL
+the trace does not reach the partition's outputs (the checker did not show
+this).
+
+With several clocks the checker's pass line says that the run starts from
+reset with no clock tick counted, so the jobs' reset length of 8 ticks did
+not apply there. We did not pursue this.
 
 What was not run: a budget beyond 1,800 s on the whole top, mutant 8 (a
 counter carry, which no bench run of 40 s can reach), and the partition's
