@@ -1,7 +1,7 @@
 # Best lane window that any output stage of the kit's cells can give through a timing view
 #
 # One port's four lanes are built from library cells (pin buffer, optional leaf
-# buffers, 18 scan flops and a clock gate per lane, one port buffer master
+# buffers, 18 flops and a clock gate per lane, one port buffer master
 # behind all of them) and timed as the top reads them through the view: 5%
 # derates, the 10 ps lane clock uncertainty, the 25 ps window and no credit for
 # the shared clock path. The stage carries no delay element. An element of
@@ -103,10 +103,22 @@ foreach size {4 6f 8 10 12 12f 16f 24} {
 }
 set leaf_buffers [list none BUFx4_ASAP7_75t_$flavor BUFx6f_ASAP7_75t_$flavor BUFx8_ASAP7_75t_$flavor \
   BUFx12_ASAP7_75t_$flavor BUFx16f_ASAP7_75t_$flavor]
-set flops {}
-foreach size {1 2 3 4} {
-  lappend flops SDFHx${size}_ASAP7_75t_$flavor
+
+# Rising-edge flops without set or reset, in families of equal pins: the scan
+# flops, and the plain ones with QN or with Q
+set flop_families {}
+foreach {names scan output} {
+  {SDFHx1 SDFHx2 SDFHx3 SDFHx4} 1 QN
+  {DFFHQNx1 DFFHQNx2 DFFHQNx3} 0 QN
+  DFFHQx4 0 Q
+} {
+  set flops {}
+  foreach name $names {
+    lappend flops ${name}_ASAP7_75t_$flavor
+  }
+  lappend flop_families $flops $scan $output
 }
+
 set port_buffers {}
 foreach size {2 3 4 4f 5 6f} {
   lappend port_buffers BUFx${size}_ASAP7_75t_$flavor
@@ -117,7 +129,7 @@ foreach size {1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC} {
 }
 
 # Netlist of one port's lanes, with a leaf buffer per lane or a direct connection
-proc write_netlist {file module with_leaves} {
+proc write_netlist {file module with_leaves flop scan output} {
   global lane_count lane_bits
   set ports {clk enable data_in scan_enable}
   set body {}
@@ -130,7 +142,11 @@ proc write_netlist {file module with_leaves} {
     }
     for {set bit 0} {$bit < $lane_bits} {incr bit} {
       lappend ports data_${lane}_$bit
-      lappend body "  SDFHx4_ASAP7_75t_SL flop_${lane}_$bit (.CLK($leaf_net), .D(data_in), .SE(scan_enable), .SI(data_in), .QN(q_${lane}_$bit));"
+      set flop_pins ".CLK($leaf_net), .D(data_in)"
+      if {$scan} {
+        append flop_pins ", .SE(scan_enable), .SI(data_in)"
+      }
+      lappend body "  $flop flop_${lane}_$bit ($flop_pins, .${output}(q_${lane}_$bit));"
       lappend body "  BUFx3_ASAP7_75t_SL out_${lane}_$bit (.A(q_${lane}_$bit), .Y(data_${lane}_$bit));"
     }
     lappend ports lane_clk_$lane
@@ -206,38 +222,44 @@ foreach wires {ideal routed} {
 set best($wires) ""
 }
 foreach with_leaves {0 1} {
-  set netlist $out_dir/lane_bound_$with_leaves.v
-  write_netlist $netlist lane_bound_$with_leaves $with_leaves
-  read_verilog $netlist
-  link_design lane_bound_$with_leaves
-  constrain
-  set leaf_choices [expr {$with_leaves ? [lrange $leaf_buffers 1 end] : {none}}]
-  foreach pin_buffer $pin_buffers {
-    set_masters pin_buffer $pin_buffer
-    foreach leaf $leaf_choices {
-      if {$with_leaves} {
-        set_masters leaf_* $leaf
-      }
-      foreach flop $flops {
-        set_masters flop_* $flop
-        foreach port_buffer $port_buffers {
-          set_masters out_* $port_buffer
-          foreach gate $gates {
-            set_masters gate_* $gate
-            foreach wires {ideal routed} {
-            apply_wires [expr {$wires eq "routed" ? 1.0 : 0.0}]
-            set sta_crpr_enabled 0
-            set setup [worst max]
-            set hold [worst min]
-            set sta_crpr_enabled 1
-            set setup_credit [worst max]
-            set hold_credit [worst min]
-            set bound [expr {min($setup, $hold) + 0.95 * abs($hold - $setup) / 2.0}]
-            puts $report [format "%-6s %-22s %-22s %-22s %-22s %-22s %7.1f %7.1f %7.1f %7.1f %7.1f" \
-              $wires $pin_buffer $leaf $flop $port_buffer $gate $setup $hold $bound $setup_credit $hold_credit]
-            if {$best($wires) eq "" || $bound > [lindex $best($wires) end]} {
-              set best($wires) [list $pin_buffer $leaf $flop $port_buffer $gate $setup $hold $bound]
-            }
+  # replace_cell swaps only between cells of the same pins, so each flop family
+  # is timed in a netlist of its own.
+  foreach {flops scan output} $flop_families {
+    set flop [lindex $flops 0]
+    set module lane_bound_${with_leaves}_[lindex [split $flop _] 0]
+    set netlist $out_dir/$module.v
+    write_netlist $netlist $module $with_leaves $flop $scan $output
+    read_verilog $netlist
+    link_design $module
+    constrain
+    set leaf_choices [expr {$with_leaves ? [lrange $leaf_buffers 1 end] : {none}}]
+    foreach pin_buffer $pin_buffers {
+      set_masters pin_buffer $pin_buffer
+      foreach leaf $leaf_choices {
+        if {$with_leaves} {
+          set_masters leaf_* $leaf
+        }
+        foreach flop $flops {
+          set_masters flop_* $flop
+          foreach port_buffer $port_buffers {
+            set_masters out_* $port_buffer
+            foreach gate $gates {
+              set_masters gate_* $gate
+              foreach wires {ideal routed} {
+              apply_wires [expr {$wires eq "routed" ? 1.0 : 0.0}]
+              set sta_crpr_enabled 0
+              set setup [worst max]
+              set hold [worst min]
+              set sta_crpr_enabled 1
+              set setup_credit [worst max]
+              set hold_credit [worst min]
+              set bound [expr {min($setup, $hold) + 0.95 * abs($hold - $setup) / 2.0}]
+              puts $report [format "%-6s %-22s %-22s %-22s %-22s %-22s %7.1f %7.1f %7.1f %7.1f %7.1f" \
+                $wires $pin_buffer $leaf $flop $port_buffer $gate $setup $hold $bound $setup_credit $hold_credit]
+              if {$best($wires) eq "" || $bound > [lindex $best($wires) end]} {
+                set best($wires) [list $pin_buffer $leaf $flop $port_buffer $gate $setup $hold $bound]
+              }
+              }
             }
           }
         }
