@@ -18,6 +18,7 @@ help:
 	@echo "make signoff   both levels from RTL to GDS, sign-off and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC for integration"
 	@echo "make lane-bound  best lane window of any output stage through the partition's view"
+	@echo "make hold-buffers  the top's hold buffers by input group and stage, after sign-off"
 
 ci:
 	bash scripts/ci.sh
@@ -46,12 +47,14 @@ own-checks: layout
 	exit $$status
 
 # Both levels are run, and both lists of results kept, even when the first fails. The lane
-# bound and its evidence follow, for the pending rows of the lane outputs.
+# bound and its evidence follow, for the pending rows of the lane outputs, and the table
+# of the top's hold buffers, which reads sign-off's parasitics and power.
 signoff:
 	status=0; \
 	$(MAKE) signoff-thermal_tm || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) lane-bound || status=1; \
+	$(MAKE) hold-buffers || status=1; \
 	exit $$status
 
 include scripts/handoff.mk

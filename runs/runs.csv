@@ -47,3 +47,4 @@ r15,f41117b,tm_port,signoff (sign-off 1.6d; layout as r14),32.4,0,5.7,0,0,5015,r
 r15,f41117b,thermal_tm,signoff (sign-off 1.6d; layout as r14),28.4,0,9.9,0,0,89087,r15_rebuild.rst
 r15-e,f41117b,thermal_tm,equivalence of mutant 3 (no answer at 1800 s and 9000 s),,,,,,,r15_rebuild.rst
 r15-e,f41117b,tm_port,equivalence of top mutant 20 (no answer at 1800 s and 9000 s),,,,,,,r15_rebuild.rst
+r16,f41117b,thermal_tm,hold buffers of the routed top measured (layout of r15),,,,,,,r16_hold_buffers.rst

@@ -115,3 +115,38 @@ lane-bound:
 	done; \
 	grep -h '^best\|^shared-path\|^derate\|^contrast' $(LANE_BOUND_DIR)/*.rpt; \
 	exit $$status
+
+# Hold buffers of the routed top by input group and stage, with the hold check behind them
+HOLD_DIR ?= build/hold_buffers
+HOLD_LAYOUT ?= $(TOP)
+HOLD_VIEWS ?= $(VIEWS)
+HOLD_SPEF_DIR ?= build/signoff/thermal_tm/parasitics
+HOLD_POWER ?= build/signoff/thermal_tm/power/instances.tsv
+HOLD_LABEL ?= the routed top
+HOLD_ENV = env FLOW_DIR=$(CURDIR)/flow FLOW_LEVEL=thermal_tm HOLD_OUT=$(HOLD_DIR)
+
+.PHONY: hold-buffers
+hold-buffers:
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@for stage in cts route eco; do \
+	  $(HOLD_ENV) HOLD_STEP=names HOLD_STAGE=$$stage HOLD_DB=$(HOLD_LAYOUT)/$$stage/thermal_tm.odb \
+	    $(PNR) -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/names_$$stage.log 2>&1 || { tail -5 $(HOLD_DIR)/names_$$stage.log; exit 1; }; \
+	done
+	@status=0; \
+	for corner in FF SS; do \
+	  view=$$(test $$corner = FF && echo fast || echo slow); \
+	  for mode in func shift; do \
+	    $(HOLD_ENV) HOLD_STEP=paths HOLD_MODE=$$mode FLOW_SDC=constraints/thermal_tm_$$mode.sdc FLOW_CORNER=$$corner \
+	      FLOW_BLOCK_LIBS=$(HOLD_VIEWS)/tm_port_$$view.lib HOLD_DB=$(HOLD_LAYOUT)/final/thermal_tm.final.odb \
+	      HOLD_SPEF=$(HOLD_SPEF_DIR)/$$corner.spef \
+	      $(PNR) -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/paths_$${corner}_$$mode.log 2>&1 & \
+	  done; \
+	done; \
+	$(HOLD_ENV) HOLD_STEP=gap HOLD_MODE=func FLOW_SDC=constraints/thermal_tm_func.sdc FLOW_CORNER=FF \
+	  FLOW_BLOCK_LIBS=$(HOLD_VIEWS)/tm_port_fast.lib HOLD_DB=$(HOLD_LAYOUT)/final/thermal_tm.final.odb \
+	  HOLD_SPEF=$(HOLD_SPEF_DIR)/FF.spef HOLD_FLOW_SPEF=$(HOLD_LAYOUT)/final/thermal_tm.spef \
+	  $(PNR) -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/gap_FF_func.log 2>&1 || status=1; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status = 0 || { grep -h "Error" $(HOLD_DIR)/*.log; exit 1; }
+	@$(PYTHON) scripts/hold_buffers.py --dir $(HOLD_DIR) $(if $(HOLD_POWER),--power $(HOLD_POWER)) --label "$(HOLD_LABEL)" \
+	  | tee $(HOLD_DIR)/hold_buffers.rpt
