@@ -359,7 +359,9 @@ the ``fab_tx_clk_P`` pin, and the chip's 5% derate then counts the clock path
 that data and lane clock share inside the partition on both sides, with no
 credit for it (review R12). That credit is worth 9.3 ps at SS. The view
 cannot carry it, and the plan (Lane clocks, Bound through the view) shows
-that no output stage of the kit's cells passes through a view at SS. These
+that no output stage built from the kit's SLVT buffers and clock gates and
+any of its rising-edge flops without set or reset passes through a view at SS
+with the wire loads that the partition's pins force. These
 misses are therefore pessimism of the view, not of the layout. The lane
 window should be judged flat, with the partition's netlist and SPEF read into
 each instance, or taken from the lane table above, which comes from such a

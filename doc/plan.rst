@@ -707,6 +707,151 @@ the flat-timing script times both layouts together at SS and FF in both
 modes. A top register clocked earlier or later than the derivation assumes
 shows up in those checks and is repaired at the top.
 
+Input hold at the top
+---------------------
+
+The memory controller's read response (``mc_rd_resp_*``) and the NP stream
+(``np_*``) may change 0 ps after the mean clock arrival at the top's
+registers, and the APB inputs 0 ps after that of ``apb_clk``. These minimum
+budgets are what the block promises the chip, and they stay. At the register
+that captures such an input, hold reads
+
+    port driver + wire + cells >= capture clock - reference + hold time + uncertainty + flow margin
+
+The reference is the register that sign-off's ``at_mean_arrival`` picks near
+the mean, taken with the early derate, and the capture register's clock is
+taken with the late one. On the layout of release 1.1 the worst bit of each
+group gave these terms at FF (run r16, sign-off's parasitics, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - term
+     - ``mc_rd_resp``
+     - ``np``
+     - ``scan_in``
+   * - reference arrival, early
+     - 232.7
+     - 232.7
+     - 232.7
+   * - capture clock, late
+     - 271.7
+     - 272.5
+     - 269.9
+   * - hold time
+     - 6.6
+     - 6.2
+     - 3.8
+   * - uncertainty and flow margin
+     - 10 + 10
+     - 10 + 10
+     - 10 + 10
+   * - port driver and wire
+     - 0.6
+     - 0.5
+     - 5.6
+   * - port buffer and repeaters
+     - 11.9
+     - 11.7
+     - 0.0
+   * - hold buffers and their wires
+     - 61.6 (4 cells)
+     - 78.8 (5 cells)
+     - 69.6 (5 cells)
+   * - slack without the hold buffers
+     - -43.2
+     - -43.8
+     - -45.4
+
+Of the 39 ps between reference and capture clock, 24 ps are the two 5%
+derates on insertion delays of about 245 ps, which no credit removes because
+the reference is not on the capture register's clock path. The other 14 ps
+are the capture register's own place in the tree, at its late end. The
+registers already sit at their pins (at the median the MC capture registers
+are 3 um below the north edge and the NP registers 2 um inside the west
+edge), so the wire adds nothing. With
+the hold time, the uncertainty and the margin about 65 ps must be in the path,
+and the port buffer and a repeater bring 12 of them. At SS the clock term is
+57 ps, since the derates act on about 395 ps, but every cell is twice as
+slow, so FF sets the number of cells. The same cells lie on the setup path at
+SS, where the 650 ps budget of the MC inputs leaves 1,000 - 650 - 30 - 56 - 20
+= 244 ps for the path. In release 1.1 the worst setup slack at SS was 28.6 ps,
+on ``mc_rd_resp_data[422]`` behind six hold buffers.
+
+Release 1.1 repaired this with 4,796 BUFx2 and BUFx4 cells of 401.5 um2, 5.5%
+of the top's standard-cell area and 0.94 mW (3.8%) of its standard-cell power
+in sign-off's power check. Of them 3,585 serve the MC and NP inputs, 534 the
+minimum budgets of the outputs (``mc_wr_*``), 668 paths between the top's own
+registers and 9 the scan and test pins. The tree stage inserted 3,661 and the
+repair on global routes 1,135.
+
+Release 1.2 keeps the budgets, the derates and the uncertainties, and changes
+the repair.
+
+* The top's hold repair uses the kit's delay cells. HB1xp67 to HB4xp67 (RVT)
+  give 252 to 369 ps of hold delay per um2 at FF, against 191 to 197 ps for
+  BUFx2 and BUFx4 (10 ps input slew and 0.7 fF load). Their SS delay is 2.0
+  to 2.2 times the FF one, against 1.8 to 2.0 for the buffers, so each
+  picosecond of hold costs about 10% more setup at SS, which the 28.6 ps of
+  the MC inputs can pay.
+* The top's cell list frees every size below x1 and the x1p5 sizes (table
+  below). Setup and area repair then also reach the small logic cells.
+* The flow's hold margin comes from the gap between the flow's timing and
+  sign-off's (run r16). Over the register and macro ends within 20 ps of hold at FF on
+  the layout of release 1.1, the flow's global-route estimate read at most
+  4.9 ps better than sign-off's extraction for 99% of them (median 0.2 ps,
+  worst 17.2 ps), and the flow's own extraction at most 2.8 ps better. So the
+  tree and global-route stages repair hold to 5 ps, and the ECO stage repairs
+  every end below 3 ps on the flow's extraction, which covers the rest.
+* The global-route stage repairs setup before hold. With the small cells the
+  dequeue logic read up to 6 ps short of setup at SS there (run r17), where
+  the stage had repaired only hold.
+
+With these the top's hold cells came to 2,388 and 177.8 um2 (run r17), 44% of
+release 1.1's.
+
+An early clock branch for the capture registers was built once and not
+kept (run r17). Each leaf buffer that clocked capture registers got a twin
+fed one stage higher in the tree, which moved the 818 MC and NP capture
+registers about 19 ps ahead at FF. The MC inputs then needed 10.5 um2 less,
+but the NP inputs 2.3 um2 more, and the MC capture registers feed
+``column_data`` with no logic between, so the early launch fell on those
+ends. The hold buffers came to 172.9 um2 against 182.0 um2 without the
+branch, 2% of the release 1.1 area, while the worst setup at SS fell from 28.1
+to 18.3 ps. That is too little for a branch outside the tree builder, which
+every later layout would have to keep in step with the tree. The derates,
+which are most of the clock term, act on an early branch as on any other.
+
+.. list-table:: Cells that the flow leaves out
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - pattern
+     - reason
+     - level
+   * - ``DFFHQx4_*``
+     - no scan twin, and every flop is swapped for its scan twin
+     - both
+   * - ``DFFL*``, ``SDFL*``
+     - capture on the falling edge, which the design never uses
+     - both
+   * - ``ICG*``
+     - clock gates come only from the RTL's wrapper, never from repair
+     - both
+   * - ``DHL*``, ``DLL*``
+     - latches, of which the design has none
+     - both
+   * - ``*xp*``, ``*x1p*``
+     - the partition was built with them left out in release 1.1 and keeps
+       its layout
+     - partition only
+
+The cells freed at the top were checked by the router (no violations and no
+antenna faults) and by sign-off's slew, capacitance and pulse-width items on
+the routed top (run r17). Synthesis keeps its own list, so the top's netlist
+is that of release 1.1.
+
 Resets
 ------
 
@@ -865,7 +1010,10 @@ The die is about 290 um wide and 300 um tall.
    * - APB
      - north-east corner
 
-Pins follow the data.
+Pins follow the data. The MC capture registers are moved under their pins
+in the top rows of the north band, and most NP beat registers stand within a
+few um of the west edge, so the hold cells in front of them lie between pin
+and register (see Input hold at the top).
 
 .. list-table::
    :header-rows: 1
@@ -1059,9 +1207,13 @@ The script ``scripts/lane_bound.tcl`` (``make lane-bound``) searches the kit
 for the shortest stage. It builds one port's four lanes from library cells
 with the partition's 18 flops and one gate per lane and times them as the top
 does through the view, with the derates, the 10 ps uncertainty and no credit.
-It tries every pin buffer, leaf buffer (or none), scan flop, port buffer and
-clock gate of SLVT, 11,520 stages in all, without the inverter (as if the lane
-registers stored the inverted data). A delay element in the clock moves setup
+It tries every pin buffer, leaf buffer (or none), port buffer and clock gate
+of SLVT with every rising-edge flop of the kit that has no set or reset, the
+scan flops SDFHx1 to SDFHx4 and the plain DFFHQNx1 to DFFHQNx3 and DFFHQx4,
+23,040 stages in all, without the inverter (as if the lane registers stored
+the inverted data). Each of these cells has an SLVT version. A higher
+threshold only adds delay on the unshared paths, so stages of LVT or RVT
+cells are not searched. A delay element in the clock moves setup
 by 0.95 of its delay and hold by 1.05, so the best an ideal element can do is
 added to each stage. The search runs twice, once with ideal wires and once
 with the mean wire loads of the routed partition, which the fixed pins force
@@ -1093,12 +1245,13 @@ with the mean wire loads of the routed partition, which the fixed pins force
      - pass
 
 The best stage at SS is an SDFHx4 flop, a BUFx6f port buffer and a BUFx12
-leaf. Even with ideal wires and an ideal element it only reaches the edge of
+leaf. The plain flops come within 0.4 to 1.3 ps of it at each corner and never
+beat it. Even with ideal wires and an ideal element it only reaches the edge of
 the window, and with the wire loads that the pins force it misses by 0.7 ps.
 Wire resistance, the scan branch on each flop's output, a real delay element
-and the spread between a lane's 18 bits all come on top. No output stage of
-the kit's cells can pass through the view at SS, so a new stage was not
-built. At TT the bound leaves about 3 ps, but a stage that passes only at TT
+and the spread between a lane's 18 bits all come on top. No stage of the
+searched family passes through the view at SS with the routed wire loads, so
+a new stage was not built. At TT the bound leaves about 3 ps, but a stage that passes only at TT
 and FF would not close these checks.
 
 The 10 ps between the partition alone (+4.0 ps of setup at SS) and the top

@@ -48,3 +48,8 @@ r15,f41117b,thermal_tm,signoff (sign-off 1.6d; layout as r14),28.4,0,9.9,0,0,890
 r15-e,f41117b,thermal_tm,equivalence of mutant 3 (no answer at 1800 s and 9000 s),,,,,,,r15_rebuild.rst
 r15-e,f41117b,tm_port,equivalence of top mutant 20 (no answer at 1800 s and 9000 s),,,,,,,r15_rebuild.rst
 r16,f41117b,thermal_tm,hold buffers of the routed top measured (layout of r15),,,,,,,r16_hold_buffers.rst
+r17-1,working tree,thermal_tm,eco (delay cells freed; hold cells 197.6 um2),19.2,0,9.5,0,0,,r17_hold_repair.rst
+r17-2,working tree,thermal_tm,eco (1 with hold margins 5 and 3 ps; hold cells 197.8 um2),15.7,0,8.5,,,,r17_hold_repair.rst
+r17-3,working tree,thermal_tm,eco (2 with all small sizes freed; hold cells 182.0 um2),28.1,0,6.6,0,0,,r17_hold_repair.rst
+r17-4,working tree,thermal_tm,eco (3 with early leaves for capture registers; hold cells 172.9 um2; not kept),18.3,0,5.6,0,,,r17_hold_repair.rst
+r17-5,working tree,thermal_tm,eco (3 with setup repair on global routes; hold cells 177.8 um2),41.5,0,7.9,0,0,,r17_hold_repair.rst

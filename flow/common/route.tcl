@@ -35,8 +35,11 @@ puts "global routing overflow: $overflow gcell edges"
 estimate_parasitics -global_routing
 report_scene_slacks $scenes
 
-# Hold repair on the global routes
+# Repair on the global routes
 global_route -start_incremental
+if {[info exists route_repair_setup] && $route_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 if {$route_repair_design} {
   repair_design

@@ -8,12 +8,21 @@ set cts_before_tree {}
 set cts_after_tree {}
 
 # Timing repair
+# The top takes the sizes below x1 and the x1p5 sizes, which include the delay
+# cells HB1xp67 to HB4xp67. Those give hold repair about twice the delay of a
+# BUFx2 for their area.
+set dont_use_cells [lsearch -all -inline -not -regexp $dont_use_cells {x1?p}]
 set setup_margin 10
-set hold_margin 10
+# The flow's global-route estimate reads hold up to 5 ps better than sign-off
+# at 99% of the near ends, and its extraction up to 3 ps better at all of them.
+set hold_margin 5
 # The raw core reset runs from the east edge to the synchronizer and the four
 # partitions, and the hold repair left its driver too weak for the slew limit
 # at sign-off. Slew is repaired once more on the global routes.
 set route_repair_design 1
+# The global routes read setup of the dequeue logic up to 6 ps worse than the
+# placement did, so setup is repaired there too before the hold repair.
+set route_repair_setup 1
 # The lane ports are timed against generated clocks, whose latency mixes the
 # corners in a session that holds both. Their nets run straight to the
 # partitions' pins, so the repair at both corners leaves them to the
@@ -23,7 +32,7 @@ set repair_skip_ports {fab_tx_data_* fab_tx_frame_* fab_tx_parity_*}
 # ECO on the routed database
 # Endpoints below these slacks, in ps, are repaired after routing.
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 3
 
 # Routing
 set route_layer_adjustment 0.25
