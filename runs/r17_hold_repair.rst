@@ -96,21 +96,28 @@ inputs 2.3 um2 more, and the total fell by 9.1 um2 while the routed setup at
 SS fell by 9.8 ps. The branch was not kept (plan, Input hold at the top), and
 its script is not in the repository.
 
-Sign-off of trial 3
--------------------
+Sign-off items on trials 3 and 5
+--------------------------------
 
-``signoff run --only slack,electrical`` on the routed top of trial 3, whose
-cell list trial 5 keeps, passed every slew, capacitance and pulse-width item.
-It left open only the three 'tool:' items of release 1.1, with the same lane
-figures:
+``signoff run --only slack,electrical`` on the routed tops of trials 3 and 5
+passed every setup, hold, slew, capacitance and pulse-width item. Each left
+open only the three 'tool:' items of release 1.1, with the same lane
+figures. Trial 5:
 
 ::
 
-   setup/func/SS pass 0.031739 ns, mc_rd_resp_tag[14] to u_bank_scheduler.response_seen_port[0]
-   hold/func/FF  pass 0.006208 ns, u_buffer_manager.d4_macro_select[1] to u_buffer_manager.enqueue_queue[2]
-   slew/func/SS  pass 0 pins over; worst u_core_reset_sync.u_reset_bypass/A1 0.2732 ns (at most 0.32)
-   capacitance/func/SS pass 0 pins over; worst hold12642/Y 11.33 fF (at most 23.04)
+   setup/func/SS pass 0.043858 ns, mc_rd_resp_data[507] to u_read_path.capture_data[507]
+   hold/func/FF  pass 0.007679 ns, u_buffer_manager.e1_lane[3] to u_buffer_manager.free_count[129]/SI
+   slew/func/SS  pass 0 pins over; worst u_core_reset_sync.u_reset_bypass/A1 0.2734 ns (at most 0.32)
+   capacitance/func/SS pass 0 pins over; worst hold12642/Y 11.23 fF (at most 23.04)
    output_setup/func/SS fail -0.006039 ns, 288 of 897 endpoints miss
    output_hold/func/SS  fail -0.005515 ns, 288 of 897 endpoints miss
+
+Trial 3 gave 31.7 ps of setup at SS and 6.2 ps of hold at FF, with the same
+slew and capacitance figures to 0.1 ps and 0.1 fF. On trial 5 the flat timing
+of both levels (``make flat-timing``) missed no target at SS or FF in either
+mode, with core_clk setup of +35.1 ps at SS and hold of +1.1 ps at FF, and
+the flat core clock came to 407.0 ps of insertion and 25.9 ps of skew at SS
+(28.6 ps at FF).
 
 Trial 5 is release 1.2's design; its sign-off is run r18.
