@@ -764,15 +764,15 @@ group gave these terms at FF (run r16, sign-off's parasitics, ps):
      - -43.8
      - -45.4
 
-Of the 39 ps between reference and capture clock, 24 ps are the two 5%
-derates on insertion delays of about 245 ps, which no credit removes because
+Of the 39 ps between reference and capture clock, 25 ps are the two 5%
+derates on insertion delays of 245 ps and 259 ps, which no credit removes because
 the reference is not on the capture register's clock path. The other 14 ps
 are the capture register's own place in the tree, at its late end. The
 registers already sit at their pins (at the median the MC capture registers
 are 3 um below the north edge and the NP registers 2 um inside the west
-edge), so the wire adds nothing. With
-the hold time, the uncertainty and the margin about 65 ps must be in the path,
-and the port buffer and a repeater bring 12 of them. At SS the clock term is
+edge), so the wire adds nothing. With the hold time, the uncertainty and the
+margin about 65 ps must be in the path, and the port buffer and a repeater
+bring 12 of them. At SS the clock term is
 57 ps, since the derates act on about 395 ps, but every cell is twice as
 slow, so FF sets the number of cells. The same cells lie on the setup path at
 SS, where the 650 ps budget of the MC inputs leaves 1,000 - 650 - 30 - 56 - 20
@@ -798,8 +798,9 @@ the repair.
 * The top's cell list frees every size below x1 and the x1p5 sizes (table
   below). Setup and area repair then also reach the small logic cells.
 * The flow's hold margin comes from the gap between the flow's timing and
-  sign-off's (run r16). Over the register and macro ends within 20 ps of hold at FF on
-  the layout of release 1.1, the flow's global-route estimate read at most
+  sign-off's (run r16). Over the register and macro ends within 20 ps of
+  hold at FF on the layout of release 1.1, the flow's global-route estimate
+  read at most
   4.9 ps better than sign-off's extraction for 99% of them (median 0.2 ps,
   worst 17.2 ps), and the flow's own extraction at most 2.8 ps better. So the
   tree and global-route stages repair hold to 5 ps, and the ECO stage repairs

@@ -12,58 +12,63 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r14: the link macros in facing pairs around the central
+The routed top of run r18: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. One `make signoff` from a clean checkout of
-release 1.1 (commit 02d6e66), with an empty `build/`, rebuilt both levels from
+release 1.2 (commit 7da80a6), with an empty `build/`, rebuilt both levels from
 RTL to GDS and gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN
 for the top `thermal_tm`. The top is open on three items, each a 'tool:' row
 with a stand-in: the lane outputs timed through the partition's view, the
 parasitics of the abutted fabric nets, and port buffers on those nets. Every
 own check of the project passed in that run. All figures below come from that
-run (r14) unless a row says otherwise.
+run (r18) unless a row says otherwise.
 
 The RTL is frozen at commit 3b9455f, the last change to `rtl/`. Since release
 1.0 the link RAM's simulation model in `macros/` takes an option that corrupts
-the parity of chosen link entries, for the testbench alone. The outlines are frozen at those of r08 and r09 (partition 60.048 x
-86.130 um, top 298.080 x 302.400 um). Every shape of both GDS files lies
-inside its outline (`make outline`).
+the parity of chosen link entries, for the testbench alone. The outlines are
+frozen at those of r08 and r09 (partition 60.048 x 86.130 um, top 298.080 x
+302.400 um). Every shape of both GDS files lies inside its outline
+(`make outline`).
 
 ## Targets and results
 
 Timing rests on the macros' typical-only views, derated by 10%, so the top's
 figures around the macros are estimates.
 
-| target | required | measured (r14) |
+| target | required | measured (r18) |
 |---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
 | core_clk, partition | 1.0 GHz at SS | met: setup +4.0 ps (lane window, SS), hold +4.8 ps (sign-off) |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
-| all clocks, flat across both levels | as above | met: core_clk setup +34.2 ps (SS), hold +5.7 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
-| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12, 'tool:' rows) |
+| all clocks, flat across both levels | as above | met: core_clk setup +35.1 ps (SS), hold +1.1 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
+| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12, 'tool:' rows); elsewhere setup +43.9 ps (SS), hold +7.7 ps (FF) |
 | lane data against lane clock at the pins | within 25 ps, SS and FF | -0.6 to +1.4 ps (SS), -3.0 to +2.9 ps (FF), flat |
 | lane to lane in one port | within 150 ps | 1.5 ps (SS), 2.7 ps (FF), lane table |
 | core_clk inside the partition | 250 ps, 50 ps skew | 162.5 to 174.0 ps, skew 11.5 ps (SS) |
-| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 227.2 to 231.7 ps, skew 4.5 ps (SS) |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 373.0 to 402.6 ps, skew 29.6 ps (SS) |
+| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 236.4 to 238.8 ps, skew 2.4 ps (SS) |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 380.5 to 406.6 ps, skew 26.1 ps (SS); skew 28.6 ps (FF) |
 | fab_tx_clk tree | 350 ps, 80 ps skew | 63.9 to 102.5 ps, skew 38.6 ps (SS), lane flops early on purpose |
 | fab_rx_clk insertion | 150 ps | 64.0 to 65.1 ps (SS) |
 | partition utilization | 58% | 58.4% placed, 60.0% routed (`make floorplan-final`, band 58% +/- 2) |
 | channels between partitions | at most 12 um | 9.936 um |
 | top global routing | no overflow | 0 edges over capacity |
 | router violations, antennas, DRC | none | 0 at both levels (sign-off drc and routing) |
+| top's hold cells | at most half of release 1.1's 401.5 um2 | 177.8 um2 (44.3%), 2,388 cells, 182.8 uW (`make hold-buffers`) |
 | partition size | estimate 21,000 | 12,480 cells at synthesis, FIFO_DEPTH 7 |
 | top's own size | estimate 19,000 | 39,123 cells at synthesis |
-| SLVT share | at most 35% | 2.9% partition, 3.0% top, 2.9% chip |
-| static IR drop | 2.0% top, 1.0% partition | 0.85% top, 0.30% partition |
-| power | no target | 97.5 mW with each partition at 5.4 mW (sign-off's power check) |
+| SLVT share | at most 35% | 2.9% partition, 2.6% top, 2.7% chip |
+| static IR drop | 2.0% top, 1.0% partition | 0.82% top, 0.30% partition |
+| power | no target | 96.7 mW with each partition at 5.4 mW (sign-off's power check) |
 | coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30, partition 29 of 30, from the twelve bench runs alone; control 20 of 20 at both |
 
+The top's hold-cell target comes from the release 1.2 work, not from the
+specification. The partition's rows are those of its unchanged layout.
+
 ## What is closed and what is open
 
-Closed in r14: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+Closed in r18: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
 every item of the top's run but the three below, and every own check: flat
 timing at SS and FF in both modes, the lane table, the clock reports of each
 level and flat, SLVT share, utilization and channels, scan shift of all 16
@@ -81,8 +86,10 @@ Open, each a row of `signoff/pending`:
   1.2 ps at TT (review R12). Sign-off times the partition only through its
   view, and the view cannot carry the credit for the clock path that data
   and lane clock share inside the partition. `make lane-bound` shows that no
-  output stage of the kit's cells passes through a view at SS, even with
-  ideal wires (plan, Lane clocks, Bound through the view). Stand-ins: the
+  output stage built from the kit's SLVT buffers and clock gates and any of
+  its rising-edge flops without set or reset passes through a view at SS with
+  the routed wire loads, and that the best reaches 0.0 ps with ideal wires
+  (plan, Lane clocks, Bound through the view). Stand-ins: the
   partition's own lane window in its sign-off run, flat timing at SS and FF,
   and the lane table.
 - Parasitics at the top ('tool:' row). The check's extraction writes no
@@ -121,9 +128,12 @@ ends with a line `ci: N passed, N failed`.
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
 levels to GDS, with an ECO stage on each routed database), `make signoff`
 (both levels from RTL to GDS, `signoff run --record` at both levels, the
-project's own checks and `make lane-bound`), `make lane-bound` (the best lane
-window of any output stage through the partition's view, with its evidence,
-in `build/lane_bound`), `make lane-table` (the fabric team's lane table in
+project's own checks, `make lane-bound` and `make hold-buffers`),
+`make lane-bound` (the best lane window of any output stage through the
+partition's view, with its evidence, in `build/lane_bound`), `make
+hold-buffers` (the top's hold cells by input group and stage, with the hold
+check behind them, from sign-off's parasitics and power, in
+`build/hold_buffers`), `make lane-table` (the fabric team's lane table in
 `doc/lane_table.rst`), and `make handoff` (GDS, databases, LEF, Liberty at SS,
 TT and FF, netlists, SPEF, SDC and the lane table in `build/handoff`, with a
 manifest of sizes and checksums).
@@ -133,6 +143,62 @@ SIGNOFF PASS signs off, and the synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`, together with OpenROAD, OpenSTA,
 KLayout, Verilator, Python 3 and rumur for the models. `build/` holds every
 result and can be a link to a cache folder.
+
+## Release 1.2
+
+Release 1.2 is commit 7da80a6. Since release 1.1 (02d6e66) it changes no RTL,
+testbench, constraints, outline or partition: a clean rebuild gives the
+partition's netlist, database, SPEF, GDS, LEF and Liberty views of 1.1 byte
+for byte. It rebuilds the top with a new hold repair, for area and power.
+What changed:
+
+- The top's hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), and
+  the top's cell list frees every size below x1 and the x1p5 sizes, which the
+  partition keeps barred. Each pattern of the flow's cell list now has its
+  reason (plan, Input hold at the top).
+- The hold margins come from measurement. On release 1.1 the flow's
+  global-route estimate read hold at most 4.9 ps better than sign-off at 99%
+  of the near ends and its own extraction at most 2.8 ps better, so the tree
+  and global-route stages repair to 5 ps (was 10) and the ECO stage to 3 ps
+  on the flow's extraction (was 0). The global-route stage now repairs setup
+  before hold.
+- `make hold-buffers` tables the top's hold cells by input group and stage,
+  with the hold check of each group's worst bit term by term (run r16 on
+  release 1.1). The clock term of about 39 ps at FF, of which 25 ps are the
+  derates on the clock insertion, is what the cells pay for. An early clock
+  branch for the capture registers was built once and not kept (run r17).
+- `make lane-bound` also searches the kit's plain rising-edge flops, and the
+  plan, the lane rows and the integration notes name the family searched.
+
+| top's hold cells | release 1.1 (r16) | release 1.2 (r18) |
+|---|---|---|
+| count | 4,796 | 2,388 |
+| area | 401.5 um2, 5.5% of the top's standard cells | 177.8 um2 (44.3% of 1.1's), 2.6% |
+| power in sign-off's power check | 936.6 uW, 3.8% of the top's standard cells | 182.8 uW, 0.76% |
+| cells for each MC or NP input bit | 4.2 | 1.8 |
+| top's standard cells, fill and taps left out | 52,148 cells, 7,304.2 um2 | 49,684 cells, 6,911.5 um2 |
+| top's power | 97.47 mW | 96.75 mW |
+
+Run r18 is `make signoff` from a clean checkout of 7da80a6 with an empty
+`build/` (2 h 28 min). Its figures are those in the table of targets above.
+The top stays open on the same three 'tool:' rows, with the lane figures of
+1.1 to the femtosecond, and no new row. The minimum port budgets, the derates
+and every uncertainty are those of 1.1. Sign-off's setup slack at SS rose from
++28.6 to +43.9 ps and its hold slack at FF fell from +9.3 to +7.7 ps; the flat
+hold at FF fell from +5.7 to +1.1 ps, on MC capture registers, because the
+flat timing reads their budget against the mean of both levels. `signoff run
+--release` gave SIGNOFF PASS for the partition (28 passed) and SIGNOFF FAIL
+for the top on its three open items alone (27 passed, record matched).
+`make handoff` wrote 25 files: against release 1.1, all of the partition's,
+the top's LEF and SDC files and the lane reports are the same, while the top's
+GDS, database, netlist, SPEF and three Liberty views and the lane table's
+commit lines differ (`runs/handoff_manifest_1.2.txt`). The runs are recorded
+in `runs/r16_hold_buffers.rst`, `runs/r17_hold_repair.rst` and
+`runs/r18_release.rst`.
+
+What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
+and in its release run. What stays open: the top `thermal_tm`, on the three
+'tool:' rows above.
 
 ## Release 1.1
 
