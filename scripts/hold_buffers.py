@@ -64,7 +64,6 @@ def stages(folder, names):
 def power(path, names):
     """Power of each hold buffer and of the whole top, in mW, from sign-off's power check."""
     total = 0.0
-    cells = 0.0
     found = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
@@ -152,19 +151,16 @@ def main():
                   f"max {max(values):7.1f}")
     print()
 
-    gap_file = args.dir / "gap_FF_func.tsv"
-    if gap_file.exists():
-        gap = [row for row in read_tsv(gap_file) if "/" in row["endpoint"]]
-        print("Hold slack of the flow's estimates and extraction less sign-off's, register and macro ends at FF, ps")
-        for bound in [10, 20, 30]:
-            chosen = [row for row in gap if float(row["extracted"]) < bound]
-            for estimate in ["placement", "global_route", "flow_extracted"]:
-                values = sorted(float(row[estimate]) - float(row["extracted"]) for row in chosen)
-                if not values:
-                    continue
-                print(f"extracted under {bound:2d} ps, {estimate:12}: {len(values):5d} ends, median {statistics.median(values):5.1f}, "
-                      f"99th percentile {values[int(0.99 * (len(values) - 1))]:5.1f}, most {values[-1]:5.1f}")
-
+    gap = [row for row in read_tsv(args.dir / "gap_FF_func.tsv") if "/" in row["endpoint"]]
+    print("Hold slack of the flow's estimates and extraction less sign-off's, register and macro ends at FF, ps")
+    for bound in [10, 20, 30]:
+        chosen = [row for row in gap if float(row["extracted"]) < bound]
+        for estimate in ["placement", "global_route", "flow_extracted"]:
+            values = sorted(float(row[estimate]) - float(row["extracted"]) for row in chosen)
+            if not values:
+                continue
+            print(f"extracted under {bound:2d} ps, {estimate:12}: {len(values):5d} ends, median {statistics.median(values):5.1f}, "
+                  f"99th percentile {values[int(0.99 * (len(values) - 1))]:5.1f}, most {values[-1]:5.1f}")
 
 if __name__ == "__main__":
     main()

@@ -107,7 +107,6 @@ if {$step eq "gap"} {
 read_spef $::env(HOLD_SPEF)
 
 # Each hold buffer, its area and the start of its worst hold path
-set hold_cells {}
 set file [open $out/buffers_${corner}_$mode.tsv w]
 puts $file "instance\tmaster\tarea_um2\tgroup\tstart\tend"
 foreach inst [$block getInsts] {
@@ -115,7 +114,6 @@ foreach inst [$block getInsts] {
   if {![regexp $hold_pattern $name]} {
     continue
   }
-  lappend hold_cells $name
   set output [lindex [get_pins -of [get_cells $name] -filter "direction == output"] 0]
   set path [lindex [find_timing_paths -through $output -path_delay min -group_path_count 1] 0]
   if {$path eq ""} {
@@ -256,8 +254,7 @@ foreach {group patterns} $groups {
     }
   }
   if {$worst eq ""} {
-    puts "$group: no hold path from its inputs in $mode mode"
-    continue
+    error "no hold path from the $group inputs in $mode mode"
   }
   set hold_count 0
   foreach cell [dict get $worst cells] {
