@@ -44,8 +44,8 @@ Trials
      - 2,715
      - 197.8
      - 49.3%
-     - not kept / not kept / 15.7
-     - not kept / not kept / 8.5
+     - not read / not read / 15.7
+     - not read / not read / 8.5
      - no
    * - 3: 2, all sizes below x1 and x1p5 freed
      - 2,467

@@ -8,6 +8,12 @@ the same layouts. Both release runs started once the partition's sign-off
 had passed, and the top's shared the machine with the top's sign-off and the
 own checks.
 
+A first attempt from a clean checkout in a cache folder was stopped 40
+minutes in, during the top's sign-off. The partition had passed, but the
+sign-off command looks for the locked limits beside the checkout and found
+none there, so the lock item read "not applicable" and the limits went
+uncompared. The run below is from a checkout where the lock is found.
+
 ``make signoff`` took 2 h 28 min and ended with exit 0:
 
 ::
@@ -102,6 +108,10 @@ by group, with sign-off's parasitics and power:
    cells: 1 BUFx2_ASAP7_75t_L, 32 BUFx2_ASAP7_75t_R, 1134 HB1xp67_ASAP7_75t_R,
    2 HB1xp67_ASAP7_75t_SL, 342 HB2xp67_ASAP7_75t_R, 362 HB3xp67_ASAP7_75t_R,
    515 HB4xp67_ASAP7_75t_R
+
+On this layout the flow's own extraction read hold at most 2.9 ps better
+than sign-off's on the 27 ends within 10 ps at FF, which the ECO stage's 3 ps
+covers, and at most 4.0 ps better on the 4,112 ends within 20 ps.
 
 The MC and NP inputs take 1,481 cells, 1.8 for each bit against 4.2 before.
 The outputs' minimum budgets need none, and the paths between the top's own

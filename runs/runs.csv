@@ -53,6 +53,7 @@ r17-2,working tree,thermal_tm,eco (1 with hold margins 5 and 3 ps; hold cells 19
 r17-3,working tree,thermal_tm,eco (2 with all small sizes freed; hold cells 182.0 um2),28.1,0,6.6,0,0,,r17_hold_repair.rst
 r17-4,working tree,thermal_tm,eco (3 with early leaves for capture registers; hold cells 172.9 um2; not kept),18.3,0,5.6,0,,,r17_hold_repair.rst
 r17-5,working tree,thermal_tm,eco (3 with setup repair on global routes; hold cells 177.8 um2),41.5,0,7.9,0,0,,r17_hold_repair.rst
+r18-a,7da80a6,tm_port,signoff (stopped: lock not found beside the checkout; partition passed),32.4,0,5.7,0,0,5015,r18_release.rst
 r18,7da80a6,tm_port,signoff (layout as r14),32.4,0,5.7,0,0,5015,r18_release.rst
 r18,7da80a6,thermal_tm,signoff (hold cells 177.8 um2),40.7,0,7.9,0,0,89087,r18_release.rst
 r18-p,7da80a6,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r18_release.rst
