@@ -194,7 +194,9 @@ the top's LEF and SDC files and the lane reports are the same, while the top's
 GDS, database, netlist, SPEF and three Liberty views and the lane table's
 commit lines differ (`runs/handoff_manifest_1.2.txt`). The runs are recorded
 in `runs/r16_hold_buffers.rst`, `runs/r17_hold_repair.rst` and
-`runs/r18_release.rst`.
+`runs/r18_release.rst`. The commits after 7da80a6 change only records,
+documents and the hold-buffer table's handling of missing inputs, which gives
+the same table on the layouts of r18.
 
 What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
 and in its release run. What stays open: the top `thermal_tm`, on the three
