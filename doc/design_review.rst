@@ -309,3 +309,106 @@ was done about each.
      - No failing case was found.
      -
 
+
+Spare cells and metal revisions
+===============================
+
+The plan's section on spare cells and metal revisions changes the floorplan of
+both levels and the RTL of the ID register. It was read by a reader with no
+part in it, with only the requirements and that section, who worked an added
+enable term in each control unit named there, a revision bit flipped from
+0x0001 to 0x0002, and an ECO inside the partition that must also show in the
+top's ID, against the synthesized netlists and a trial layout of the
+partition. M1 to M7 are the findings. The revision field itself, the one RTL
+change of release 1.3, has its row first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M0
+     - ``ID[15:0]`` was the constant 0x0001, which synthesis folds into the
+       APB read mux, so a metal release could not be told from the base.
+     - change
+     - ``tm_revision`` in ``u_apb_regs`` takes each bit from one of a
+       TIEHIx1 and TIELOx1 pair, which synthesis and layout keep. The ID
+       still reads 0x544D0001.
+     - test=apb and every bench run at both levels, ``make spares``
+       (revision read from the layout), equivalence of both levels
+   * - M1
+     - All flops of a group ran on the clock of the group's anchor register.
+       The framer register ``u_framer.payload_hold[12]`` lay 65.9 um from the
+       nearest ``fab_tx_clk`` spare flop, over the 48.2 um bound, and the
+       partition had two ``fab_rx_clk`` spare flops, too few for a two-flop
+       synchronizer and a register.
+     - high
+     - Every clock with registers in a tile gets a flop of that group, each
+       clock has at least four spare flops, each spare flop joins the nearest
+       ungated leaf of its clock once the tree is built, and the bound is
+       measured to the nearest spare flop of a register's own clock.
+     - ``make spares`` at both levels
+   * - M2
+     - A hold term on a lane's transmit register needs one mux-capable cell
+       for each of its 18 bits, which needs five groups out to 63.7 um for
+       ``u_lane0``, and all four lanes need 72 such cells where the partition
+       has 48.
+     - medium
+     - None in the layout. The plan states which changes the spares cover and
+       that a per-bit change of a wide register without a shared enable needs
+       a new base release.
+     - plan, What the spares cover
+   * - M3
+     - A partition ECO whose new term comes from the top (a new APB control
+       bit gating a framer enable) needs a new ``tm_port`` pin, which the
+       frozen pins and pin order forbid.
+     - medium
+     - None in release 1.3, whose RTL and ports are frozen but for the
+       revision field. The plan states that a new signal across the
+       partition's edge needs a new base release.
+     - plan, What the spares cover
+   * - M4
+     - The procedure changed ``ID_REVISION`` in the RTL in place, so a clean
+       build of the ECO commit no longer rebuilt the base layout that the
+       frozen check compares with.
+     - medium
+     - The RTL change goes into a patch in ``eco/`` that make applies to a
+       copy, and the ECO has its own sign-off configuration with the same
+       limits, a ``[frozen]`` table and its own targets.
+     - plan, Metal-only ECO procedure
+   * - M5
+     - Stitching a spare flop into a chain by moving only the next flop's
+       scan-in leaves its scan enable tied low, so it captures its data pin
+       during shift and breaks the chain.
+     - medium
+     - The procedure also moves the flop's scan enable onto the nearest
+       scan-enable buffer's net and keeps the flop in a chain of its own
+       clock, and the scan shift check takes the new chain length.
+     - plan, Ties, clocks, scan and keeping the spares
+   * - M6
+     - The spares were low threshold "like most of the logic", but nine in
+       ten cells of each level are regular threshold after repair.
+     - low
+     - Spares are regular threshold, which also leaks least.
+     - ``make spares`` (leakage)
+   * - M7
+     - The list of base layers left out SDT and BOUNDARY, and the frozen
+       check compares cells and places, not mask layers.
+     - low
+     - The base layers are every layer of the map up to V0 with the cells'
+       M1, and the ECO stage compares the GDS layer by layer with the base.
+     - plan, Base and metal layers
+
+Cases worked without a fault: the enables of ``cfg_trc`` and
+``cfg_port_enable`` (one shared net, one AND2 and one INV), of the dequeue
+scheduler's ``class_above`` and the buffer manager's ``free_head`` (shared
+AND4 and AO32 nets, a gate each), of the framer's ``sequence_number`` and the
+link control's ``quiet_count`` (one gate each), the revision flip (two
+inverters of the read mux move from the tie-low to the tie-high nets), the tie
+fanout and input counts, the 1% counts, and the spares kept through repair
+with their flops on clock-tree leaves. The enables of the bank scheduler, the
+segmenter and the read path's control were not worked in detail.

@@ -1168,6 +1168,18 @@ stage and leaves 3.4 ps of hold in ``shift`` at FF. The inverter and port
 buffer behind each data pin are also chosen for the widest window, which
 gained 0.4 ps.
 
+The pin buffer drives the four lane leaves and the top level of the transmit
+tree, whose branch count the tree builder sets anew in every layout: four in
+release 1.2, five or six in the trial layouts of release 1.3. Each branch
+slows the buffer's edge, and with it both lane arcs. From release 1.3 the
+pin buffer is a BUFx16f (SLVT) instead of a BUFx12, which adds 1.1 fF to the
+pin and keeps the lane arcs through the view at least as short as in release
+1.2. Timed alone without the shared-path credit on the flow's own extraction
+(the lane-arcs step of ``make lane-bound``), a trial
+partition gave -5.8 / -6.0 ps (setup / hold at SS) with the BUFx12 and six
+branches, and -4.7 / -4.6 ps with the BUFx16f, against -5.2 / -4.7 ps on the
+layout of release 1.2.
+
 Bound through the view
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1293,6 +1305,328 @@ a run-time copy of each view without its power groups, and counts each
 8 x 6 + 2 x 1.5 = 51 mW in all.
 
 SLVT cells make up at most 35% of the instances at each level.
+
+Spare cells and metal revisions
+===============================
+
+A fix after tape-out should cost new metal masks only. Both levels therefore
+carry spare cells, spread among their registers, and the ID register's
+revision field is set in metal. An ECO release maps its logic change onto the
+spares and changes only the layers above the cells, so the base layers of the
+earlier release stay in use. Software reads the metal revision in ``ID[15:0]``.
+
+Spare mix
+---------
+
+The mix follows the cells that synthesis used for each level's control logic.
+``make spare-mix`` (``scripts/spare_mix.py``) walks back from the registers of
+each control unit through the gates that feed them, counts the cells by
+function and folds the functions into families. A group then takes each
+family by its share, rounded by largest remainder, and within a family the
+functions that the control logic uses most. The counts below come from the
+release 1.3 netlists. The whole table by function and unit is in
+``doc/spare_mix.txt``, which the same target writes.
+
+.. list-table:: Control logic by family (synthesized netlists)
+   :header-rows: 1
+   :widths: 16 12 22 12 22
+
+   * - family
+     - top
+     - most used at the top
+     - partition
+     - most used in the partition
+   * - flop
+     - 23.9%
+     - DFFHQN (9,381)
+     - 18.4%
+     - DFFHQN (1,518)
+   * - inverter
+     - 24.5%
+     - INV (9,615)
+     - 16.5%
+     - INV (1,356)
+   * - and-or
+     - 22.8%
+     - AO32, AO21, AO332
+     - 12.5%
+     - AO32, AO21, AO332
+   * - or-and
+     - 10.5%
+     - OA21, OAI22, OA211
+     - 26.4%
+     - OA332, OAI22, OA331
+   * - and
+     - 9.8%
+     - AND2, AND3, AND4
+     - 9.2%
+     - AND5, NAND2, AND2
+   * - or
+     - 7.2%
+     - NOR2, OR2, OR3
+     - 7.7%
+     - OR2, NOR2, OR3
+   * - xor
+     - 0.6%
+     - XOR2, XNOR2
+     - 5.1%
+     - XOR2, XNOR2
+   * - adder
+     - 0.7%
+     - FA, MAJ
+     - 4.2%
+     - FA
+
+The control units are ``u_apb_regs``, ``u_dequeue_scheduler``,
+``u_bank_scheduler``, ``u_buffer_manager``, ``u_segmenter`` and
+``u_read_path`` at the top (39,313 cells in their cones), and ``u_framer``,
+``u_credit_rx.u_link_control``, ``u_credit_rx`` and the four ``u_laneN`` in
+the partition (8,248 cells). The partition's FIFO is storage and is left out.
+
+.. list-table:: One spare group (regular threshold)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - level
+     - function cells
+     - ties
+   * - top, 12
+     - 3 SDFHx1, 3 INVx1, AO32x1, AO21x1, AO332x1, OA21x2, AND2x2, NOR2x1
+     - 3 TIELOx1 (35 inputs), 1 TIEHIx1
+   * - partition, 13
+     - 2 SDFHx1, 2 INVx1, OA332x1, OAI22x1, OA331x1, AO32x1, AO21x1,
+       AND5x1, OR2x2, XOR2x1, FAx1
+     - 4 TIELOx1 (47 inputs), 1 TIEHIx1
+
+A tile whose registers run on more clocks than the group has flops gets one
+more flop for each further clock (see below), so a group can hold one or two
+flops more than the table.
+
+The spare flop is ``SDFHx1_ASAP7_75t_R``, the scan flop that every register
+of the design becomes, so a spare can join a chain later. All spares are in
+the regular threshold flavour (``_R``), which about nine in ten cells of each
+level end up in after repair (12,857 of 14,156 non-spare cells in a partition
+trial, 44,124 of 49,684 at the top in release 1.2), and which leaks least. A
+threshold cannot change later, since it is a base layer. The ties are
+``TIELOx1_ASAP7_75t_R`` and ``TIEHIx1_ASAP7_75t_R``.
+
+Count
+-----
+
+The spares must be at least 1% of each level's standard-cell instances, fill
+and taps left out. Release 1.2 has 49,684 such instances at the top and 14,050
+in the partition, so at least 497 and 141, plus 1% of the spares themselves.
+The group count comes from the tiles below, so the group size sets the total:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - groups
+     - function cells
+     - share of instances
+   * - top
+     - 58
+     - 696
+     - 1.4%
+   * - partition
+     - 12
+     - 156
+     - 1.1%
+
+Twelve cells a group in the partition would give 144, which is 1.006% of the
+release 1.3 partition, so the group takes a thirteenth cell, the next family
+by remainder (AO21).
+
+Room in the partition
+---------------------
+
+The partition's outline is frozen, and its routed utilization must stay
+within 58% +/- 2 points, where release 1.2 stood at 60.0%. Its spares take
+about 28 um2, or 0.6 points of the 5,015 um2 core. We find that room in the
+cell sizes. Synthesis and placement of both levels had left out the sizes
+below x1 and the x1p5 sizes, and the top freed them from the clock tree on in
+release 1.2. The partition now takes them from synthesis on, and hold repair
+gets the delay cells HB1xp67 to HB4xp67 with them. Synthesis then maps the
+partition to 2,272 um2 instead of 2,400 um2, with its estimate of the 800 ps
+clock met, and the routed partition with its spares sits near the middle of
+the band. The floorplan stage no longer sizes the outline from the netlist,
+which would now shrink it, and takes the frozen 60.048 x 86.130 um instead.
+The top keeps its sizes, since its outline follows the partitions and the
+link macros and has room.
+
+Groups and their places
+-----------------------
+
+The spares go where the control registers are. The placement stage covers
+the core with square tiles of pitch P, 21.6 um in the partition (80 rows) and
+32.4 um at the top (120 rows). Every tile that holds registers gets one group,
+placed beside the register nearest to the centroid of the tile's registers.
+Tiles without registers, over the link macros and in the distribution band's
+empty parts, get none. The groups follow the data flow because the registers
+do: at the top they sit among the APB registers in the north-east, the
+segmenter in the north-west, the dequeue and bank schedulers and the buffer
+manager's control in the central column and beside the link macros, and the
+read path's registers in the distribution band. In the partition they sit
+among the framer and lane transmit registers along the south edge, the link
+control and credit receive registers, and the FIFO. The report of ``make
+spares`` names the unit nearest to each group.
+
+Any register lies in a tile that has a group, and the group stands beside a
+register of the same tile, so register and group differ by less than P in x
+and in y, and their distance is below 2P. After the spares are placed the
+legalizer still moves registers and spares, which we allow 5 um for. The bound
+on the distance from any register to the nearest free spare flop is then
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - pitch P
+     - bound 2P + 5 um
+   * - top
+     - 32.4 um
+     - 69.8 um
+   * - partition
+     - 21.6 um
+     - 48.2 um
+
+A gate of the ECO can also come from a neighbouring group, which is at most
+about 2P further.
+
+Ties, clocks, scan and keeping the spares
+-----------------------------------------
+
+Every input of a spare is tied low, at most 12 inputs to one TIELOx1, so that
+the spares hold still and a cut tie costs one via. Their outputs stay open. A
+TIEHIx1 in each group is unused and serves an ECO that needs a constant one
+(an unused AND5 input, for example).
+
+Each spare flop runs on a clock of its tile's registers, found through the
+clock gates as the scan chains find it, so it runs on ``core_clk``,
+``apb_clk``, ``fab_tx_clk`` or ``fab_rx_clk`` as its neighbours do. Every
+clock that has registers in a tile gets a flop of that group, and the rest go
+to the tile's main clock. A clock with fewer than four spare flops in all
+takes more, one a group, in the tiles where it has most registers, so that a
+small domain (``fab_rx_clk`` in the partition) can still take a two-flop
+synchronizer and a register. The bound above holds for the nearest spare flop
+on a register's own clock, and that is what ``make spares`` measures.
+
+The clock-tree stage takes the spare flops off their clock nets, builds the
+trees for the design's registers alone, and then joins each spare flop to the
+nearest leaf net of its clock that no clock gate drives and no level's script
+has fixed. The trees are thus built and balanced as without spares, each
+spare adds one clock pin to a leaf, and an ECO that uses a spare flop never
+touches a clock net. Built as sinks of the tree instead, the partition's
+spare flops on ``fab_tx_clk`` widened the top of that tree, and so the load on
+the lane clocks' pin buffer (see Lane clocks).
+
+The data, scan-in and scan-enable pins of a spare flop are tied low, so spare
+flops stay off the scan chains. The chains, their lengths and the shift checks
+then stay those of the function. An ECO that needs its new register scanned
+stitches it into a chain of the same clock in metal. The flop's scan-enable
+pin moves from its tie to the nearest scan-enable buffer's net (their fanout
+is at most 48), its scan-in takes the previous flop's output, and the next
+flop's scan-in takes the new flop's output. The chain lengths that the scan
+shift check holds change with it.
+
+The spares are created by ``flow/common/spares.tcl``, sourced in the placement
+stage after global placement and scan stitching. It finds the registers and
+their tiles by query. Every spare and tie cell, and every tie net, is set
+dont_touch there, so repair never sizes, buffers or removes them, and
+``flow/common/spare_clocks.tcl`` lifts that only while it moves a flop's
+clock pin. Detailed placement may still move spares while placing.
+
+Revision field
+--------------
+
+``ID[31:16]`` is the part number 0x544D from the RTL, and ``ID[15:0]`` is the
+revision, 0x0001 in release 1.3. The revision comes from ``tm_revision``
+inside ``u_apb_regs``, which has a TIEHIx1 and a TIELOx1 for each bit and
+connects the bit to the one that its value names. Synthesis keeps both cells
+(dont_touch), and the placement stage puts each bit's pair side by side next
+to the gate that reads the bit and keeps them. A metal ECO flips a bit by
+moving that one wire to the other cell. The read mux in front of the APB read
+data then has the 16 bits as real inputs, not constants.
+
+Only the top carries the field. The partition is one master placed four
+times, and software reads the slice's revision, so every ECO release, also one
+that changes only the partition, steps the top's revision.
+
+Base and metal layers
+---------------------
+
+In the kit's layer map, every layer up to V0 is a base layer: well, fin,
+gate, dummy gate, gate cut, active, N and P select, source-drain trench (SDT),
+the threshold layers (LVT, SLVT, SRAM VT and SRAMDRC), the local interconnect
+(LIG, LISD) and V0, and with them the cells' own M1. BOUNDARY marks the cell
+outlines and is no mask, but it is kept with the cells. A metal-only ECO may
+change V1 and the signal layers above it, M2 to M6 in the partition and M2 to
+M7 at the top, with their vias. Each reconnected pin gets a V1 via, whose
+landing lies inside the cell's M1 pin (the router draws no M1 wire, only
+those landings), so M1 sees new via landings but no cell change. The power
+grid (M1 and M2 rails, M5 to M9 straps) does not change. Sign-off's frozen
+check compares cells and places (base_layers), not mask layers, so the ECO
+stage also confirms that the GDS differs from the base only on V1 to V6 or V7,
+M2 to M7 and the M1 via landings.
+
+Metal-only ECO procedure
+------------------------
+
+The next release will make its ECO this way. The base release's RTL and
+scripts stay as they are, so that ``make`` still rebuilds its databases.
+
+1. Check out the base release, build both levels with ``make signoff`` from
+   its committed files, and compare the hand-off manifest with the base one.
+   The flow is deterministic, so layouts and checksums must match.
+2. Put the RTL change, with the step of ``ID_REVISION`` in ``u_apb_regs``, and
+   any test change as a patch in ``eco/``. Make applies it to a copy of the
+   RTL and synthesizes the copy, and that netlist is the reference for
+   equivalence. The ECO has its own sign-off configuration with the same
+   limits, a ``[frozen]`` table and its own targets.
+3. A scripted ECO stage reads each changed level's final database and makes
+   the change with spares alone: it disconnects and connects pins of existing
+   cells and spares, moves the revision bits' wires between their ties, and
+   creates, moves or resizes no cell. Registers keep their names.
+4. The stage reroutes only the touched nets: ``global_route
+   -start_incremental``, ``odb::dbWire_destroy`` on each net whose pins
+   changed, ``global_route -end_incremental``, ``detailed_route``, and then
+   extraction and the usual final stage, with fill as it was.
+5. Sign-off runs in full, with ``[frozen]`` set to the base release's final
+   DEF of that level and keep = base_layers, pins, pin_order, outline and
+   clock_tree (spare flops are already sinks of the tree). ``equiv`` compares
+   the ECO netlist with the new synthesis, ``rtl`` with the new RTL, and the
+   project's equivalence check proves the final netlist of each level.
+6. A partition ECO produces a new partition GDS, netlist, SPEF and views with
+   the same LEF. The top takes them and makes its own revision ECO, so that the
+   change shows in ``ID[15:0]``, and its frozen check holds the top's base
+   layers with the partition instances in place.
+
+``make spares`` measures the result on each routed level: spares by function
+with area, share, leakage and power from sign-off's power check, the groups
+with their units, and the distance from every register to the nearest free
+spare flop of its own clock against the bound above.
+
+What the spares cover
+---------------------
+
+A control change usually lands on a shared enable or select net. At the top,
+an added term on the enable of ``cfg_trc`` and ``cfg_port_enable`` in
+``u_apb_regs`` takes one AND2 and one INV on the shared enable net, and the
+enables of the dequeue scheduler's and the buffer manager's registers come
+from shared AND4 and AO32 nets that take a gate each. One group near the
+register covers such a change, and the groups within two pitches add more.
+
+Two kinds of change are beyond a metal-only ECO here. First, a change on a
+register without a shared enable needs a gate for each bit. Holding a lane's
+transmit register (16 data bits, the frame marker and parity) needs 18
+mux-capable cells a lane, and all four lanes 72, while the whole partition
+has 48 such cells (OA332, OA331, AO32, OAI22). Second, a change that needs a
+new signal across the partition's edge needs a new pin, which changes the
+partition's LEF, its pin order and the top's base layout. Both need a new base
+release.
 
 Model-check results
 ===================
