@@ -22,8 +22,14 @@ foreach vt {L R SL} {
 read_lef -library [list $lef_dir/fakeram7_2048x39.lef $lef_dir/fakeregfile_64x64.lef]
 
 # Cells kept out as in the layout flow. Scan flops are swapped in after the floorplan,
-# and DFFHQx4 has no scan twin to swap to.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+# and DFFHQx4 has no scan twin to swap to. The partition also takes the sizes below x1
+# and the x1p5 sizes, as its layout does, which makes room for its spare cells inside
+# the frozen outline.
+if {$level eq "tm_port"} {
+    set_dont_use {SDF* DFFHQx4* DFFL* DHL* DLL*}
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+}
 
 set_thread_count $threads
 
@@ -45,6 +51,13 @@ set gates [get_cells -quiet -hierarchical *u_icg]
 puts "clock gates of the RTL: [llength $gates]"
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+
+# The revision field's tie cells stay, each bit's unread one too, so that a bit flips in metal
+set ties [get_cells -quiet -hierarchical {*u_tie_high *u_tie_low}]
+puts "revision tie cells of the RTL: [llength $ties]"
+if {[llength $ties]} {
+    set_dont_touch $ties
 }
 
 # Reset bypass cells of the RTL stay as written, so that case analysis on test_mode cuts the raw reset
