@@ -21,6 +21,7 @@
     "rtl/tm_dequeue_scheduler.sv",
     "rtl/tm_segmenter.sv",
     "rtl/tm_read_path.sv",
+    "rtl/tm_revision.sv",
     "rtl/tm_apb_regs.sv",
     "rtl/thermal_tm.sv"
   ],

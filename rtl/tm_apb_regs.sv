@@ -49,7 +49,16 @@ module tm_apb_regs
     reset_n <= rst_n;
   end
 
-  localparam logic [31:0] ID_VALUE = 32'h544D_0001;
+  // ID: the part number in the RTL and the revision in metal
+  localparam logic [15:0] ID_PART = 16'h544D;
+  localparam logic [15:0] ID_REVISION = 16'h0001;
+  logic [15:0] id_revision;
+
+  tm_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (id_revision)
+  );
   localparam logic [3:0]  TRC_RESET = 4'd4;
   localparam logic [3:0]  TRC_MIN = 4'd2;
   localparam logic [3:0]  TRC_MAX = 4'd8;
@@ -276,7 +285,7 @@ module tm_apb_regs
   // The address is decoded on the APB side when the access is taken, so that the core side
   // only selects among its registers.
   logic [31:0] group_value [SELECTS];
-  assign group_value[SELECT_ID] = ID_VALUE;
+  assign group_value[SELECT_ID] = {ID_PART, id_revision};
   assign group_value[SELECT_CONTROL] = {20'b0, cfg_port_enable, 4'b0, cfg_trc};
   assign group_value[SELECT_STATUS] = {24'b0, link_up, 3'b0, init_done};
   assign group_value[SELECT_FREE_CELLS] = {17'b0, free_cells};
