@@ -39,6 +39,7 @@ cts-tm_port: place-tm_port
 	@$(STAGE) --name tree --dir $(PORT)/cts \
 	  --inputs $(PORT)/place/tm_port.odb $(SDC_FILES_tm_port) $(BACKEND_TCL) tools/hooks/clock_tree.tcl \
 	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/cts.tcl \
+	    flow/common/clock_trace.tcl flow/common/spare_clocks.tcl \
 	    flow/tm_port/lane_registers.tcl flow/tm_port/lane_root.tcl flow/tm_port/lane_data.tcl flow/tm_port/lane_delays.tcl \
 	  --outputs $(PORT)/cts/tm_port.tree.odb \
 	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/place FLOW_OUT=$(PORT)/cts \
@@ -115,6 +116,7 @@ cts-thermal_tm: place-thermal_tm views-tm_port
 	  --inputs $(TOP)/place/thermal_tm.odb $(SDC_FILES_thermal_tm) $(BACKEND_TCL) $(TOP_VIEW_FILES) \
 	    tools/hooks/clock_tree.tcl \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/backend.tcl flow/common/cts.tcl \
+	    flow/common/clock_trace.tcl flow/common/spare_clocks.tcl \
 	  --outputs $(TOP)/cts/thermal_tm.tree.odb \
 	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/place FLOW_OUT=$(TOP)/cts \
 	    $(PNR) -exit flow/common/cts.tcl

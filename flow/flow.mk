@@ -66,7 +66,8 @@ place-tm_port: scan-tm_port
 	@$(STAGE) --name place --dir $(PORT)/place \
 	  --inputs $(PORT)/scan/tm_port.odb $(SDC_FILES_tm_port) $(COMMON_TCL) \
 	    flow/tm_port/settings.tcl flow/tm_port/lanes.tcl \
-	    flow/common/place.tcl flow/common/scan_stitch.tcl \
+	    flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/clock_trace.tcl \
+	    flow/common/spares.tcl \
 	  --outputs $(PORT)/place/tm_port.odb $(PORT)/place/tm_port.def \
 	    $(PORT)/place/tm_port.v $(PORT)/place/scan_chains.txt \
 	  -- $(PORT_ENV) FLOW_IN=$(PORT)/scan FLOW_OUT=$(PORT)/place \
@@ -105,6 +106,7 @@ place-thermal_tm: scan-thermal_tm
 	  --inputs $(TOP)/scan/thermal_tm.odb $(SDC_FILES_thermal_tm) $(COMMON_TCL) \
 	    $(PORT_SLOW_LIB) \
 	    flow/thermal_tm/settings.tcl flow/thermal_tm/capture.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
+	    flow/common/clock_trace.tcl flow/common/spares.tcl \
 	  --outputs $(TOP)/place/thermal_tm.odb $(TOP)/place/thermal_tm.def \
 	    $(TOP)/place/thermal_tm.v $(TOP)/place/scan_chains.txt \
 	  -- $(TOP_ENV) FLOW_IN=$(TOP)/scan FLOW_OUT=$(TOP)/place \

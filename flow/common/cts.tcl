@@ -19,11 +19,15 @@ set out $::env(FLOW_OUT)
 foreach script $cts_before_tree {
   source $::env(FLOW_DIR)/$level/$script
 }
+source $::env(FLOW_DIR)/common/clock_trace.tcl
+source $::env(FLOW_DIR)/common/spare_clocks.tcl
+set spare_flops [spare_clock_release $block]
 
 # Clock trees
 # The tree command, with its bound on skew, is the tool's own and stands in a hook.
 source $::env(FLOW_HOOKS)/clock_tree.tcl
 set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
 report_clock_latency
@@ -33,6 +37,10 @@ report_clock_skew
 foreach script $cts_after_tree {
   source $::env(FLOW_DIR)/$level/$script
 }
+
+# Spare flops onto the finished tree
+spare_clock_attach $block $spare_flops
+estimate_parasitics -placement
 check_placement -verbose
 
 write_db $out/$level.tree.odb

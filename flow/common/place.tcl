@@ -51,6 +51,28 @@ foreach script $place_extra {
 # Scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# Spare cells beside the placed registers, off the chains
+source $::env(FLOW_DIR)/common/spares.tcl
+
+# Test mode tree
+# test_mode is held by case analysis in both modes, so repair sees no slew on it,
+# and it once left a weak inverter on a 95 um wire of this net (0.57 ns at sign-off,
+# limit 0.32). A level can give it a tree by location whose cells and nets are kept.
+if {[info exists test_mode_buffer]} {
+  set test_net [scan_input_net $block test_mode]
+  set test_master [[ord::get_db] findMaster $test_mode_buffer]
+  buffer_tree $block $test_net $test_master $test_mode_fanout $test_master
+  set test_prefix "[$test_net getName]_tree_"
+  $test_net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${test_prefix}* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  global_connect
+}
+
 # Cells that a level's script fixed keep their masters
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock]} {

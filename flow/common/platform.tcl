@@ -37,9 +37,9 @@ if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
 # Cells that no stage may use
 # DFFHQx4 has no scan twin. DFFL and SDFL take the falling edge, which the
 # design never uses, clock gates come only from the RTL's wrapper, and the
-# design has no latches (DHL, DLL). The partition was built with the sizes
-# below x1 and the x1p5 sizes left out as well and keeps that layout. The top
-# frees them in its own settings.
+# design has no latches (DHL, DLL). The sizes below x1 and the x1p5 sizes
+# are left out as well, unless a level's settings free them (the partition
+# from synthesis on, the top from the clock tree on).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
 
 proc read_libraries {} {

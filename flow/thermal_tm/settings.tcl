@@ -57,6 +57,8 @@ set bump_pad 16.0
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
+set test_mode_buffer BUFx12f_ASAP7_75t_R
+set test_mode_fanout 2
 set scan_chains {
   12 core_clk
   13 core_clk
@@ -71,3 +73,23 @@ set place_density 0.65
 set port_buffer BUFx3_ASAP7_75t_R
 set place_extra capture.tcl
 set capture_pattern {^u_read_path\.capture_}
+
+# Spare cells (plan: Spare cells and metal revisions)
+# One group in each 32.4 um tile that holds registers: twelve function cells whose
+# families follow the shares of the top's control logic (make spare-mix), in the
+# regular threshold, which nine in ten of its cells use.
+set spare_pitch 32.4
+# Any register lies within two pitches of its tile's group, and 5 um covers the
+# legalizer's moves of register and group.
+set spare_distance_bound 69.8
+set spare_cells {
+  SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AO32x1_ASAP7_75t_R AO21x1_ASAP7_75t_R AO332x1_ASAP7_75t_R
+  OA21x2_ASAP7_75t_R AND2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+}
+set spare_tie_fanout 12
+# Each clock has at least this many spare flops in all.
+set spare_clock_flops 4
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R

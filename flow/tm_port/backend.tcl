@@ -12,7 +12,11 @@ set cts_after_tree {lane_root.tcl lane_data.tcl lane_delays.tcl}
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_gate u_clock_gate.u_icg
 set lane_leaf_buffer BUFx12_ASAP7_75t_SL
-set lane_pin_buffer BUFx12_ASAP7_75t_SL
+# The pin buffer drives the lane leaves and the top level of the transmit tree,
+# whose branch count varies from build to build (four in release 1.2, six with the
+# spares). BUFx16f keeps the lane arcs through the view at least as short as BUFx12
+# gave with four branches, for 1.1 fF more on the pin.
+set lane_pin_buffer BUFx16f_ASAP7_75t_SL
 set lane_scan_buffer BUFx2_ASAP7_75t_L
 # Masters tried behind each lane's data pins
 set lane_data_inverters {}

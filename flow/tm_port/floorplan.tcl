@@ -13,31 +13,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
-# Cell area with scan flops
+# Frozen outline, with the netlist's cell area for the record
 set cell_area 0.0
-set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
-    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
-    set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
-    set scan_growth [expr {$scan_growth + $scan_area - $area}]
-  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-
-# Outline
-set row_height 0.27
-set core_target [expr {($cell_area + $scan_growth) * $placement_growth / $target_utilization}]
-set core_width [expr {sqrt($core_target / $core_aspect)}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $outline_step_x) * $outline_step_x}]
-set core_width [expr {$die_width - 2 * $core_margin}]
-set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, scan growth %.1f um2, die %.3f x %.3f um, %d rows" \
-  $cell_area $scan_growth $die_width $die_height $rows]
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "outline: die %.3f x %.3f um, cells %.1f um2 before scan, %.1f%% of the core" \
+  $die_width $die_height $cell_area [expr {100 * $cell_area / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
