@@ -19,6 +19,8 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC for integration"
 	@echo "make lane-bound  best lane window of any output stage through the partition's view"
 	@echo "make hold-buffers  the top's hold buffers by input group and stage, after sign-off"
+	@echo "make spares    spare cells, their groups, power and distances at both levels, after sign-off"
+	@echo "make spare-mix control logic by function and the spare mix derived from it"
 
 ci:
 	bash scripts/ci.sh
@@ -48,13 +50,15 @@ own-checks: layout
 
 # Both levels are run, and both lists of results kept, even when the first fails. The lane
 # bound and its evidence follow, for the pending rows of the lane outputs, and the table
-# of the top's hold buffers, which reads sign-off's parasitics and power.
+# of the top's hold buffers, which reads sign-off's parasitics and power, and the spare
+# cells of both levels, which read sign-off's power.
 signoff:
 	status=0; \
 	$(MAKE) signoff-thermal_tm || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) lane-bound || status=1; \
 	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) spares || status=1; \
 	exit $$status
 
 include scripts/handoff.mk

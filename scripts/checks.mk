@@ -168,3 +168,21 @@ spare-mix: build/thermal_tm/synth/thermal_tm.synth.v build/tm_port/synth/tm_port
 	         awk '{ printf "--group %s", $$1; for (i = 2; i <= NF; i++) printf " --unit %s", $$i }') || exit 1; \
 	  done; } > doc/spare_mix.txt
 
+# Spare cells of each routed level, with their power from sign-off's power check, and the
+# revision that the top's metal gives against the RTL's
+SPARES_DIR = build/spares
+SPARE_REVISION = $(shell sed -n "s/.*ID_REVISION = 16'h\([0-9A-Fa-f_]*\);.*/0x\1/p" rtl/tm_apb_regs.sv | tr -d _)
+
+.PHONY: spares
+spares:
+	@mkdir -p $(SPARES_DIR)
+	@test -n "$(SPARE_REVISION)" || { echo "spares: FAIL, no ID_REVISION in rtl/tm_apb_regs.sv"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/spare_report.py --def build/tm_port/final/tm_port.def --settings flow/tm_port/settings.tcl \
+	  --power build/signoff/tm_port/power/instances.tsv > $(SPARES_DIR)/tm_port.rpt 2>&1 || status=1; \
+	cat $(SPARES_DIR)/tm_port.rpt; echo; \
+	$(PYTHON) scripts/spare_report.py --def build/thermal_tm/final/thermal_tm.def --settings flow/thermal_tm/settings.tcl \
+	  --power build/signoff/thermal_tm/power/instances.tsv --revision $(SPARE_REVISION) \
+	  > $(SPARES_DIR)/thermal_tm.rpt 2>&1 || status=1; \
+	cat $(SPARES_DIR)/thermal_tm.rpt; \
+	exit $$status
