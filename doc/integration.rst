@@ -340,9 +340,23 @@ APB
 
 The block decodes ``apb_paddr[11:0]`` and takes a 4 KiB window, whose base
 address the chip's APB decoder chooses. Reading ID (offset 0x000) returns
-0x544D0001. Accesses during a core reset, and shortly after it, complete with
+0x544D0001 in release 1.3. The low half is the revision, which a metal-only
+ECO release steps, so software can tell such a release from the base. Accesses
+during a core reset, and shortly after it, complete with
 ``apb_pslverr``, so software should retry them or wait for STATUS.init_done.
 The registers are listed in the interface document (APB registers).
+
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only ECOs, in groups spread among
+their registers, with every input tied low and every output open (plan,
+Spare cells and metal revisions). Their names start with ``spare_`` in the
+netlists, the DEF and the SPEF. Spare flops are clocked from the tree of
+their neighbours' clock and are on no scan chain, so they add clock load and
+a little leakage, which the power figures include. The chip must keep them
+and the revision field's tie cells (``u_apb_regs.u_revision``) as they are:
+no chip-level step may remove, resize or rewire them.
 
 Open items
 ==========

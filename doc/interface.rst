@@ -489,7 +489,8 @@ side of the bridge, but not the registers.
    * - 0x000
      - ID
      - RO
-     - 0x544D0001
+     - [31:16] part number 0x544D. [15:0] revision, set in metal, 0x0001
+       in the base layout. Each metal release steps it.
    * - 0x004
      - CONTROL
      - RW
