@@ -31,6 +31,8 @@ set scan_enable_fanout 48
 # The trunk keeps its cells. With the small sizes free, repair once turned its root
 # into a delay cell, and the slew at the next level went 1 ps over the limit.
 set scan_enable_trunk_buffer BUFx4_ASAP7_75t_R
+set test_mode_buffer BUFx4_ASAP7_75t_R
+set test_mode_fanout 6
 set scan_chains {
   0 core_clk
   1 fab_tx_clk
