@@ -62,6 +62,59 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route
 global_route -start_incremental
+
+# Delay cells stepped down
+# Hold repair sizes its delay cells against the estimates of its own stage. On a
+# routed top an MC capture input kept 226 ps of them at SS with 49 ps of hold to
+# spare at FF and missed setup by 7 ps, which setup repair does not undo. Each delay
+# cell on a path that misses setup steps down a size while its endpoint keeps the
+# hold margin of the repair.
+proc eco_slack {pin delay scenes} {
+  set worst ""
+  foreach scene $scenes {
+    foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scene] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set hold_target [expr {max($eco_hold_margin, $hold_margin)}]
+set steps 0
+foreach end [find_timing_paths -path_delay max -slack_max [expr {$eco_setup_margin - 1e-3}] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [$end pin]
+  set seen {}
+  foreach path_pin [[$end path] pins] {
+    set inst [$path_pin instance]
+    if {$inst eq "" || $inst eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![string match hold* $name] || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {![regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> size flavor]} {
+      continue
+    }
+    while {$size > 1 && [eco_slack $endpoint max $scenes] < $eco_setup_margin} {
+      set from [get_property $inst ref_name]
+      replace_cell $name HB[expr {$size - 1}]xp67_ASAP7_75t_$flavor
+      if {[eco_slack $endpoint min $scenes] < $hold_target} {
+        replace_cell $name $from
+        break
+      }
+      incr size -1
+      incr steps
+    }
+  }
+}
+puts "eco: $steps steps down of delay cells on paths that missed setup"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
