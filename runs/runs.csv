@@ -58,3 +58,13 @@ r18,7da80a6,tm_port,signoff (layout as r14),32.4,0,5.7,0,0,5015,r18_release.rst
 r18,7da80a6,thermal_tm,signoff (hold cells 177.8 um2),40.7,0,7.9,0,0,89087,r18_release.rst
 r18-p,7da80a6,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r18_release.rst
 r18-t,7da80a6,thermal_tm,release (fails only on the three open items),,,,0,0,89087,r18_release.rst
+r19-1,working tree,tm_port,final (12 low-threshold spares a group; routed utilization 59.8%; not kept),,,,,,5015,r19_spare_trials.rst
+r19-2,working tree,tm_port,final (13 regular-threshold spares a group; utilization 60.1% fails; not kept),,,,,,5015,r19_spare_trials.rst
+r19-4,working tree,tm_port,final (spare flop clocks tied; utilization 60.4% fails; not kept),,,,,,5015,r19_spare_trials.rst
+r19-5,working tree,tm_port,final (small sizes from synthesis on; utilization 57.9%),35.6,0,9.3,,,5015,r19_spare_trials.rst
+r19-5,working tree,thermal_tm,signoff of selected checks (lane outputs -6.4/-6.6 ps at SS; test_mode slew 0.57 ns),36.1,0,3.0,,,89087,r19_spare_trials.rst
+r19-8,working tree,tm_port,final (spare flops on the finished trees; lane arcs -5.8/-6.0 ps alone),39.3,0,3.3,,,5015,r19_spare_trials.rst
+r19-10,working tree,tm_port,final (tree one stage behind the pin buffer; shift hold -15.2 ps; not kept),49.5,0,-15.2,,,5015,r19_spare_trials.rst
+r19-12,working tree,tm_port,final (BUFx16f pin buffer and test_mode tree; lane arcs -4.0/-4.2 ps alone),30.6,0,2.3,,,5015,r19_spare_trials.rst
+r19-12,working tree,thermal_tm,final (MC capture input over delay cells),-6.4,-13.0,7.1,,,89087,r19_spare_trials.rst
+r19-13,60315b7,thermal_tm,final (ECO steps 13 delay cells down),0.9,0,7.1,,,89087,r19_spare_trials.rst
