@@ -75,6 +75,17 @@ set_load 2 $leaf_net
 set file $out_dir/tm_port_slow_leaf_load.lib
 write_timing_model -library_name tm_port_slow -cell_name tm_port $file
 set values [lane_tables $file]
+if {[llength $values] == 0} {
+  error "$file: no table values under the lane pins"
+}
+# A different number of values is a difference too: the load can add or merge arcs
+if {[llength $values] != [llength $reference]} {
+  puts $report [format "contrast, 2 fF more on lane 0's leaf net: %d values against %d in the 5%% view" \
+    [llength $values] [llength $reference]]
+  close $report
+  puts "view derate comparison written"
+  return
+}
 set largest 0.0
 foreach value $values base $reference {
   set largest [expr {max($largest, abs($value - $base))}]
@@ -82,7 +93,7 @@ foreach value $values base $reference {
 puts $report [format "contrast, 2 fF more on lane 0's leaf net: %d values, largest difference from the 5%% view %.3f ps" \
   [llength $values] $largest]
 close $report
-if {[llength $values] != [llength $reference] || $largest == 0.0} {
+if {$largest == 0.0} {
   error "the contrast view does not differ from the 5% view as a change of load must"
 }
 puts "view derate comparison written"
