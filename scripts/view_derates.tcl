@@ -65,35 +65,33 @@ foreach {derate file} $views {
   }
   puts $report [format "derate %2d%%: %d values, largest difference from the 5%% view %.3f ps" $derate [llength $values] $largest]
 }
-# A view with 2 fF more on lane 0's leaf net must differ, or the comparison sees nothing
+# A view with 2 fF more on lane 0's leaf net must differ, or the comparison sees nothing.
+# Any set_load on that net adds arcs to the view, so the contrast is taken against a
+# view written with a load of 0 on the same net.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set leaf_net [get_nets -of [get_pins -of [get_cells u_lane0_clock_leaf] -filter "direction == output"]]
-set_load 2 $leaf_net
-set file $out_dir/tm_port_slow_leaf_load.lib
-write_timing_model -library_name tm_port_slow -cell_name tm_port $file
-set values [lane_tables $file]
-if {[llength $values] == 0} {
-  error "$file: no table values under the lane pins"
+set contrast {}
+foreach load {0 2} {
+  set_load $load $leaf_net
+  set file $out_dir/tm_port_slow_leaf_load$load.lib
+  write_timing_model -library_name tm_port_slow -cell_name tm_port $file
+  lappend contrast [lane_tables $file]
 }
-# A different number of values is a difference too: the load can add or merge arcs
-if {[llength $values] != [llength $reference]} {
-  puts $report [format "contrast, 2 fF more on lane 0's leaf net: %d values against %d in the 5%% view" \
-    [llength $values] [llength $reference]]
-  close $report
-  puts "view derate comparison written"
-  return
+lassign $contrast unloaded loaded
+if {[llength $loaded] == 0 || [llength $loaded] != [llength $unloaded]} {
+  error "contrast views: [llength $loaded] table values with 2 fF against [llength $unloaded] with none"
 }
 set largest 0.0
-foreach value $values base $reference {
+foreach value $loaded base $unloaded {
   set largest [expr {max($largest, abs($value - $base))}]
 }
-puts $report [format "contrast, 2 fF more on lane 0's leaf net: %d values, largest difference from the 5%% view %.3f ps" \
-  [llength $values] $largest]
+puts $report [format "contrast, 2 fF more on lane 0's leaf net: %d values, largest difference %.3f ps" \
+  [llength $loaded] $largest]
 close $report
 if {$largest == 0.0} {
-  error "the contrast view does not differ from the 5% view as a change of load must"
+  error "the contrast view does not differ as a change of load must"
 }
 puts "view derate comparison written"
