@@ -216,9 +216,9 @@ and 225 for VSS (the bump feed points of the sign-off configuration).
 The static IR drop must stay within 3% per rail. Because the drops of the two
 levels add, the top has 2.0% and the partition 1.0%.
 
-Sign-off's static IR drop in run r11 is 0.85% at the top, fed at the bump
-points, and 0.30% inside the partition, each the worse of VDD and VSS. Its
-power figure for the block is 97.5 mW, of which each partition takes 5.4 mW.
+Sign-off's static IR drop in run r20 is 0.87% at the top, fed at the bump
+points, and 0.32% inside the partition, each the worse of VDD and VSS. Its
+power figure for the block is 96.4 mW, of which each partition takes 5.25 mW.
 
 Placement
 =========
@@ -367,8 +367,8 @@ the sign-off pending list (``signoff/pending``). Two of them matter to the
 integrator.
 
 A chip timed with the partition's views will show the lane outputs of every
-port missing by about 6.0 ps of setup and 5.5 ps of hold at SS, and by 1.5 ps
-and 1.2 ps at TT, while they pass at FF. Each lane arc in the view runs from
+port missing by about 4.9 ps of setup and 5.2 ps of hold at SS, and by 1.1 ps
+of hold at TT, while they pass at FF (run r20). Each lane arc in the view runs from
 the ``fab_tx_clk_P`` pin, and the chip's 5% derate then counts the clock path
 that data and lane clock share inside the partition on both sides, with no
 credit for it (review R12). That credit is worth 9.3 ps at SS. The view
@@ -380,7 +380,7 @@ misses are therefore pessimism of the view, not of the layout. The lane
 window should be judged flat, with the partition's netlist and SPEF read into
 each instance, or taken from the lane table above, which comes from such a
 run. The partition's own sign-off closes the window at its pins with the
-credit (+4.0 ps of setup and +4.8 ps of hold at SS).
+credit (+4.4 ps of setup and +4.8 ps of hold at SS).
 
 Sign-off's own extraction also leaves out the fabric nets that have no wire,
 since each top pin lies on its partition's pin.

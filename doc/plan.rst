@@ -1286,6 +1286,18 @@ the lane pins' tables are equal in the three (a view with 2 fF more on a leaf
 net differs by 1.5 ps, so the comparison does see a change). The view carries
 no derate of its own, and no view that the flow writes can carry the credit.
 
+On the layouts of release 1.3 (run r20) the pin buffer is a BUFx16f and the
+transmit tree has more branches (see Lane clocks), and the figures move. The
+best stage's bound is -0.8 ps at SS with the routed wire loads and 0.0 ps with
+ideal wires, +3.1 and +3.7 ps at TT, and +5.5 and +6.0 ps at FF. The top's
+sign-off reads -4.9 / -5.2 ps (setup / hold) at SS and +0.8 / -1.1 ps at TT,
+and passes at FF. The partition timed alone without the credit and with the
+top's driver gives -6.5 and -6.1 ps at SS, 1.6 and 0.9 ps below the top, so
+the accounting above, made on the layout of run r11, no longer closes to a
+tenth of a picosecond, and it was not redone. The lane pins' 14,292 table
+values are still equal at 0, 5 and 20% derate, and a view with 2 fF on a leaf
+net differs by up to 1.3 ps from one written with no load on that net.
+
 The lane outputs through the view therefore stay open at SS and TT, as
 'tool:' rows of the sign-off pending list. Sign-off times a level's block
 only through its view, and the view cannot express the credit that the

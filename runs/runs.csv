@@ -68,3 +68,7 @@ r19-10,working tree,tm_port,final (tree one stage behind the pin buffer; shift h
 r19-12,working tree,tm_port,final (BUFx16f pin buffer and test_mode tree; lane arcs -4.0/-4.2 ps alone),30.6,0,2.3,,,5015,r19_spare_trials.rst
 r19-12,working tree,thermal_tm,final (MC capture input over delay cells),-6.4,-13.0,7.1,,,89087,r19_spare_trials.rst
 r19-13,60315b7,thermal_tm,final (ECO steps 13 delay cells down),0.9,0,7.1,,,89087,r19_spare_trials.rst
+r20,60315b7,tm_port,signoff (spares; routed utilization 57.9%),30.6,0,2.3,0,0,5015,r20_release.rst
+r20,60315b7,thermal_tm,signoff (spares; hold cells 235.7 um2 miss 200.8),0.9,0,7.1,0,0,89087,r20_release.rst
+r20-p,60315b7,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r20_release.rst
+r20-t,60315b7,thermal_tm,release (fails only on the three open items; a first attempt stopped for memory),,,,0,0,89087,r20_release.rst

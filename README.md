@@ -12,20 +12,23 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r18: the link macros in facing pairs around the central
+The routed top of run r20: the link macros in facing pairs around the central
 column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. One `make signoff` from a clean checkout of
-release 1.2 (commit 7da80a6), with an empty `build/`, rebuilt both levels from
+release 1.3 (commit 60315b7), with an empty `build/`, rebuilt both levels from
 RTL to GDS and gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN
 for the top `thermal_tm`. The top is open on three items, each a 'tool:' row
 with a stand-in: the lane outputs timed through the partition's view, the
 parasitics of the abutted fabric nets, and port buffers on those nets. Every
-own check of the project passed in that run. All figures below come from that
-run (r18) unless a row says otherwise.
+own check of the project passed in that run but one step of the lane bound,
+which failed on a script fault and passed once that was fixed. The top's
+hold cells (235.7 um2) miss the 200.8 um2 that release 1.2 met. All figures
+below come from that run (r20) unless a row says otherwise.
 
-The RTL is frozen at commit 3b9455f, the last change to `rtl/`. Since release
-1.0 the link RAM's simulation model in `macros/` takes an option that corrupts
+The RTL is frozen at commit 67723f9, which added the revision field of the ID
+register (tie cells set in metal) and changed nothing else. Since release 1.0
+the link RAM's simulation model in `macros/` takes an option that corrupts
 the parity of chosen link entries, for the testbench alone. The outlines are
 frozen at those of r08 and r09 (partition 60.048 x 86.130 um, top 298.080 x
 302.400 um). Every shape of both GDS files lies inside its outline
@@ -36,54 +39,73 @@ frozen at those of r08 and r09 (partition 60.048 x 86.130 um, top 298.080 x
 Timing rests on the macros' typical-only views, derated by 10%, so the top's
 figures around the macros are estimates.
 
-| target | required | measured (r18) |
+| target | required | measured (r20) |
 |---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
-| core_clk, partition | 1.0 GHz at SS | met: setup +4.0 ps (lane window, SS), hold +4.8 ps (sign-off) |
+| core_clk, partition | 1.0 GHz at SS | met: setup +4.4 ps (lane window, SS), hold +4.8 ps (sign-off) |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
-| all clocks, flat across both levels | as above | met: core_clk setup +35.1 ps (SS), hold +1.1 ps (FF, both modes); lane windows setup +4.0 ps, hold +4.7 ps (SS) |
-| top, sign-off through the partition's views | as above | met but for the lane outputs: -6.0 ps setup and -5.5 ps hold at SS, -1.5 ps and -1.2 ps at TT, met at FF (review R12, 'tool:' rows); elsewhere setup +43.9 ps (SS), hold +7.7 ps (FF) |
-| lane data against lane clock at the pins | within 25 ps, SS and FF | -0.6 to +1.4 ps (SS), -3.0 to +2.9 ps (FF), flat |
-| lane to lane in one port | within 150 ps | 1.5 ps (SS), 2.7 ps (FF), lane table |
-| core_clk inside the partition | 250 ps, 50 ps skew | 162.5 to 174.0 ps, skew 11.5 ps (SS) |
-| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 236.4 to 238.8 ps, skew 2.4 ps (SS) |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 380.5 to 406.6 ps, skew 26.1 ps (SS); skew 28.6 ps (FF) |
-| fab_tx_clk tree | 350 ps, 80 ps skew | 63.9 to 102.5 ps, skew 38.6 ps (SS), lane flops early on purpose |
-| fab_rx_clk insertion | 150 ps | 64.0 to 65.1 ps (SS) |
-| partition utilization | 58% | 58.4% placed, 60.0% routed (`make floorplan-final`, band 58% +/- 2) |
+| all clocks, flat across both levels | as above | met: core_clk setup +4.3 ps (SS), hold +7.1 ps (FF, both modes); lane windows setup +4.5 ps, hold +4.3 ps (SS) |
+| top, sign-off through the partition's views | as above | met but for the lane outputs: -4.9 ps setup and -5.2 ps hold at SS, +0.8 ps and -1.1 ps at TT, met at FF (review R12, 'tool:' rows); elsewhere setup +1.2 ps (SS), hold +6.9 ps (FF) |
+| lane data against lane clock at the pins | within 25 ps, SS and FF | -1.5 to +1.1 ps (SS), -3.0 to +0.2 ps (FF), flat |
+| lane to lane in one port | within 150 ps | 1.3 ps (SS), 0.8 ps (FF), lane table |
+| core_clk inside the partition | 250 ps, 50 ps skew | 165.2 to 178.8 ps, skew 13.6 ps (SS) |
+| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 204.8 to 215.8 ps, skew 11.0 ps (SS) |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 354.4 to 385.9 ps, skew 31.5 ps (SS); skew 20.2 ps (FF) |
+| fab_tx_clk tree | 350 ps, 80 ps skew | 60.2 to 100.6 ps, skew 40.4 ps (SS), lane flops early on purpose |
+| fab_rx_clk insertion | 150 ps | 66.7 to 69.0 ps (SS) |
+| partition utilization | 58% | 56.2% placed, 57.9% routed with the spares (`make floorplan-final`, band 58% +/- 2) |
 | channels between partitions | at most 12 um | 9.936 um |
 | top global routing | no overflow | 0 edges over capacity |
 | router violations, antennas, DRC | none | 0 at both levels (sign-off drc and routing) |
-| top's hold cells | at most half of release 1.1's 401.5 um2 | 177.8 um2 (44.3%), 2,388 cells, 182.8 uW (`make hold-buffers`) |
-| partition size | estimate 21,000 | 12,480 cells at synthesis, FIFO_DEPTH 7 |
-| top's own size | estimate 19,000 | 39,123 cells at synthesis |
-| SLVT share | at most 35% | 2.9% partition, 2.6% top, 2.7% chip |
-| static IR drop | 2.0% top, 1.0% partition | 0.82% top, 0.30% partition |
-| power | no target | 96.7 mW with each partition at 5.4 mW (sign-off's power check) |
+| top's hold cells | at most half of release 1.1's 401.5 um2 | **missed**: 235.7 um2 (58.7%), 3,297 cells, 261.8 uW (`make hold-buffers`) |
+| spare cells | at least 1% of each level's cells | partition 160 (1.07%), top 660 (1.28%), every register within the bound of a spare flop of its clock (`make spares`) |
+| partition size | estimate 21,000 | 13,170 cells at synthesis, FIFO_DEPTH 7 |
+| top's own size | estimate 19,000 | 39,712 cells at synthesis |
+| SLVT share | at most 35% | 3.1% partition, 4.5% top, 3.8% chip |
+| static IR drop | 2.0% top, 1.0% partition | 0.87% top, 0.32% partition |
+| power | no target | 96.4 mW with each partition at 5.25 mW (sign-off's power check) |
 | coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30, partition 29 of 30, from the twelve bench runs alone; control 20 of 20 at both |
 
-The top's hold-cell target comes from the release 1.2 work, not from the
-specification. The partition's rows are those of its unchanged layout.
+The top's hold-cell and spare-cell targets come from the release 1.2 and 1.3
+work, not from the specification.
 
 ## What is closed and what is open
 
-Closed in r18: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+Closed in r20: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
 every item of the top's run but the three below, and every own check: flat
 timing at SS and FF in both modes, the lane table, the clock reports of each
 level and flat, SLVT share, utilization and channels, scan shift of all 16
 chains, the four-state reset check, the outlines of both GDS files, the bump
-feed points and the abutted nets.
+feed points, the abutted nets and the spare cells of both levels with the
+revision read from the top's metal. The equivalence checker proved both
+levels' final netlists equal to their RTL. The lane bound's view comparison
+failed in the run on a fault of its script, and passed on the same layouts
+once that was fixed (commit b265f45).
 The partition's core-side budgets are derived from the top's registers (plan,
-Partition port budgets) and reviewed (design review, B1 to B9), the top's
-global routing has no overflow, and both levels have an ECO stage, which found
-nothing to repair.
+Partition port budgets) and reviewed (design review, B1 to B9), the spare
+cells and the revision field are planned and reviewed (plan, Spare cells and
+metal revisions; design review, M0 to M7), the top's global routing has no
+overflow, and both levels have an ECO stage, which at the top stepped 13
+delay cells down on paths that missed setup.
+
+Open, and not a pending row:
+
+- The top's hold cells take 235.7 um2, over the 200.8 um2 (half of release
+  1.1's) that release 1.2 met with 177.8 um2. The global-route stage
+  inserted 1,812 cells against 961, and the worst MC and NP bits keep 33 and
+  49 ps of hold at FF, so the cells overshoot the repair's 5 ps. The cause is
+  not yet found (`runs/r20_release.rst`).
+- The top's worst register setup at SS is +1.2 ps (+43.9 ps in release 1.2),
+  on an MC read-response capture register behind delay cells. It passes.
+- The spare flops are clocked and draw 32 uW in each partition and 193 uW at
+  the top (0.6% and 0.8% of those levels' cells).
 
 Open, each a row of `signoff/pending`:
 
 - The lane outputs timed at the top through the partition's view ('tool:'
-  rows) miss by 6.0 ps (setup) and 5.5 ps (hold) at SS and by 1.5 ps and
-  1.2 ps at TT (review R12). Sign-off times the partition only through its
+  rows) miss by 4.9 ps (setup) and 5.2 ps (hold) at SS and by 1.1 ps of hold
+  at TT, where setup passes by 0.8 ps (review R12). Sign-off times the partition only through its
   view, and the view cannot carry the credit for the clock path that data
   and lane clock share inside the partition. `make lane-bound` shows that no
   output stage built from the kit's SLVT buffers and clock gates and any of
@@ -128,7 +150,12 @@ ends with a line `ci: N passed, N failed`.
 Other targets: `make model` (Murphi models, outside CI), `make layout` (both
 levels to GDS, with an ECO stage on each routed database), `make signoff`
 (both levels from RTL to GDS, `signoff run --record` at both levels, the
-project's own checks, `make lane-bound` and `make hold-buffers`),
+project's own checks, `make lane-bound`, `make hold-buffers` and `make
+spares`), `make spares` (spare cells of both routed levels by function with
+their area and sign-off's power, their groups, the distance from every
+register to the nearest spare flop of its clock, and the top's metal
+revision, in `build/spares`), `make spare-mix` (the control logic by function
+and the spare mix derived from it, in `doc/spare_mix.txt`),
 `make lane-bound` (the best lane window of any output stage through the
 partition's view, with its evidence, in `build/lane_bound`), `make
 hold-buffers` (the top's hold cells by input group and stage, with the hold
@@ -143,6 +170,83 @@ SIGNOFF PASS signs off, and the synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`, together with OpenROAD, OpenSTA,
 KLayout, Verilator, Python 3 and rumur for the models. `build/` holds every
 result and can be a link to a cache folder.
+
+## Release 1.3
+
+Release 1.3 is commit 60315b7. It makes the block ready for metal-only ECOs
+without changing its function. What changed since release 1.2 (7da80a6), and
+why:
+
+- Both levels carry spare cells: a group in every tile that holds registers
+  (21.6 um in the partition, 32.4 um at the top), beside the register nearest
+  the tile's centroid, with a mix that follows the families of each level's
+  control logic, inputs tied low, outputs open, and a flop for every clock of
+  the tile. The flow places them by query after global placement
+  (`flow/common/spares.tcl`), keeps them from every repair, and joins the
+  spare flops to the nearest leaf of their clock once the trees are built, so
+  the trees are built for the design's registers alone.
+- `ID[15:0]` comes from a TIEHI and a TIELO cell for each bit behind the RTL
+  wrapper `tm_revision`, so that a metal change sets the revision. The ID
+  still reads 0x544D0001, and the testbench is unchanged.
+- The partition needed room for its spares inside its frozen outline, at
+  60.0% routed utilization against a band of 58% +/- 2. It now takes the
+  kit's sizes below x1 and the x1p5 sizes from synthesis on, as the top did
+  from its clock tree on, and the floorplan takes the frozen outline instead
+  of sizing it from the netlist.
+- The lane pin buffer is a BUFx16f, because the spares' new placement widened
+  the transmit tree that hangs on it, and the lane figures through the view
+  are now better than in release 1.2. `test_mode` at both levels and the
+  partition's scan-enable trunk are built as kept trees, because repair sees
+  no slew on these case-analysis nets. The ECO stage steps delay cells down
+  on paths that miss setup while their hold stays above the margin.
+- The plan (Spare cells and metal revisions) derives all of this, and the
+  design review holds its findings M0 to M7.
+
+A metal-only ECO on this release will rebuild the base from this commit with
+`make signoff` and compare the hand-off manifest, put the RTL change and the
+step of `ID_REVISION` in a patch under `eco/` that make applies to a copy,
+map the changed logic onto spares by a scripted stage on each level's final
+database that only reconnects pins, reroute the touched nets incrementally,
+and sign off with its own configuration, whose `[frozen]` table keeps the base
+layers, pins, pin order, outline and clock tree of this release (plan,
+Metal-only ECO procedure). A partition ECO also steps the top's revision.
+
+| figure | partition 1.2 | partition 1.3 | top 1.2 | top 1.3 |
+|---|---|---|---|---|
+| cells at synthesis | 12,480 | 13,170 | 39,123 | 39,712 |
+| standard cells, fill and taps left out | 14,050 | 14,955 | 49,684 | 51,696 |
+| standard-cell area | 2,979.7 um2 | 2,876.3 um2 | 6,911.5 um2 | 7,107.7 um2 |
+| utilization, placed / routed | 58.4% / 60.0% | 56.2% / 57.9% | - / 62.4% | - / 62.6% |
+| spare function cells and ties | none | 160 and 62 (1.07%) | none | 660 and 220 (1.28%) |
+| their area | | 28.8 um2 (1.00%) | | 112.3 um2 (1.58%) |
+| their power | | 32.0 uW (0.61%) | | 193.0 uW (0.79%) |
+| power of the level | 5.41 mW | 5.25 mW | 96.75 mW (chip) | 96.39 mW (chip) |
+| register to nearest spare flop of its clock, median / 95% / max | | 10.0 / 17.1 / 27.0 um (bound 48.2) | | 11.3 / 22.5 / 37.6 um (bound 69.8) |
+| worst setup at SS, register paths / lane outputs | +39.2 / +4.0 ps | +32.1 / +4.4 ps | +43.9 / -6.0 ps | +1.2 / -4.9 ps |
+| worst hold at FF, register paths / lane outputs | +5.8 / +6.6 ps | +10.0 / +6.9 ps | +7.7 / +1.0 ps | +6.9 / +1.3 ps |
+| top's hold cells | | | 177.8 um2 | 235.7 um2 (missed) |
+
+The chip's power is the top's figure, which counts each partition with its
+own run and each memory at the specification's figure.
+
+Run r20 is `make signoff` from a clean checkout of 60315b7 with an empty
+`build/` (1 h 50 min). Its figures are those in the table of targets above.
+It ended with exit 2 on one step: the lane bound's view comparison stopped on
+a contrast view with more table values, a fault of the script that b265f45
+fixes, and `make lane-bound` then passed on the same layouts. The top stays open on the
+same three 'tool:' rows, and no new row. The minimum port budgets, the
+derates and every uncertainty are those of 1.2. `signoff run --release` gave
+SIGNOFF PASS for the partition (28 passed) and SIGNOFF FAIL for the top on its
+three open items alone (27 passed, record matched). The equivalence checker
+proved both levels' final netlists equal to their RTL. `make handoff` wrote
+25 files: against release 1.2 both LEF files and all SDC files are the same,
+and the layouts, netlists, SPEF, Liberty views and lane reports differ
+(`runs/handoff_manifest_1.3.txt`). The trials are recorded in
+`runs/r19_spare_trials.rst` and the release in `runs/r20_release.rst`.
+
+What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
+and in its release run. What stays open: the top `thermal_tm`, on the three
+'tool:' rows above, and the top's hold-cell area, which misses its target.
 
 ## Release 1.2
 
@@ -180,7 +284,7 @@ What changed:
 | top's power | 97.47 mW | 96.75 mW |
 
 Run r18 is `make signoff` from a clean checkout of 7da80a6 with an empty
-`build/` (2 h 28 min). Its figures are those in the table of targets above.
+`build/` (2 h 28 min). Its figures are in `runs/r18_release.rst`.
 The top stays open on the same three 'tool:' rows, with the lane figures of
 1.1 to the femtosecond, and no new row. The minimum port budgets, the derates
 and every uncertainty are those of 1.1. Sign-off's setup slack at SS rose from
@@ -225,7 +329,7 @@ the same content. What changed:
   will show on the lane outputs, and why.
 
 Run r14 is `make signoff` from a clean checkout of 02d6e66 with an empty
-`build/`. Its figures are those in the table above. `signoff run --release`
+`build/`. Its figures are in `runs/r14_release.rst`. `signoff run --release`
 gave SIGNOFF PASS for the partition (28 passed) and SIGNOFF FAIL for the
 top on its three open items alone (27 passed, record matched), since a
 release allows nothing open. `make handoff` there wrote 25 files. Against
