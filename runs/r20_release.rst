@@ -147,9 +147,15 @@ many as before (1,416 against 1,427), the global-route stage nearly twice as
 many (1,812 against 961), and the ECO stage 69. The worst bits of the MC and
 NP inputs keep 33.3 and 48.9 ps of hold at FF with 79.2 and 97.0 ps of hold
 cells in front of them, so these cells overshoot the 5 ps that the repair
-aims at. The cause was not found in this run. The ECO's step-down of delay
-cells runs only on paths that miss setup, and a step-down on paths with
-excess hold would take the area back.
+aims at. The cause was not found in this run. Before its repair the
+global-route stage read hold at FF as -17.0 ps over 315 endpoints (-424 ps
+in all) against -11.7 ps over 31 endpoints (-80 ps) in release 1.2, and its
+last pass inserted 1,549 cells. On the routed layout the same inputs keep
+30 ps and more, so the global-route estimate of these paths looks 30 ps or
+more too pessimistic, which the hold-buffer table's comparison does not
+show, since it takes only ends under 30 ps. The ECO's step-down of delay
+cells runs only on paths that miss setup; a step-down on paths with excess
+hold would take the area back.
 
 ::
 
