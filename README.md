@@ -242,7 +242,10 @@ proved both levels' final netlists equal to their RTL. `make handoff` wrote
 25 files: against release 1.2 both LEF files and all SDC files are the same,
 and the layouts, netlists, SPEF, Liberty views and lane reports differ
 (`runs/handoff_manifest_1.3.txt`). The trials are recorded in
-`runs/r19_spare_trials.rst` and the release in `runs/r20_release.rst`.
+`runs/r19_spare_trials.rst` and the release in `runs/r20_release.rst`. The
+commits after 60315b7 change only records, documents, a log excerpt in
+`tools/logs` and the lane bound's view comparison (b265f45), which gives the
+same bounds on the layouts of r20; no layout changes.
 
 What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
 and in its release run. What stays open: the top `thermal_tm`, on the three
