@@ -11,6 +11,8 @@ import sys
 
 import numpy as np
 
+from check_floorplan import read_settings
+
 KIT_LEFS = [
     "platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
@@ -55,24 +57,6 @@ class Results:
 
     def fail(self, name, detail):
         self.check(name, False, detail)
-
-
-def read_settings(path):
-    """Values of the `set NAME VALUE` lines of a Tcl settings file."""
-    text = pathlib.Path(path).read_text()
-    values = {}
-    for match in re.finditer(r"^set (\w+) ", text, re.M):
-        rest = text[match.end():]
-        if rest.startswith("{"):
-            depth = 0
-            for index, char in enumerate(rest):
-                depth += {"{": 1, "}": -1}.get(char, 0)
-                if depth == 0:
-                    values[match.group(1)] = rest[1:index].split()
-                    break
-        else:
-            values[match.group(1)] = rest.split("\n", 1)[0].split(";")[0].strip()
-    return values
 
 
 def read_lef(paths):

@@ -154,7 +154,7 @@ foreach tile $tiles {
     incr spare_count
   }
 
-# Inputs tied low, a tie-low cell for each spare_tie_fanout of them
+  # Inputs tied low, a tie-low cell for each spare_tie_fanout of them
   set inputs {}
   foreach inst $created {
     foreach iterm [$inst getITerms] {
