@@ -72,3 +72,5 @@ r20,60315b7,tm_port,signoff (spares; routed utilization 57.9%),30.6,0,2.3,0,0,50
 r20,60315b7,thermal_tm,signoff (spares; hold cells 235.7 um2 miss 200.8),0.9,0,7.1,0,0,89087,r20_release.rst
 r20-p,60315b7,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r20_release.rst
 r20-t,60315b7,thermal_tm,release (fails only on the three open items; a first attempt stopped for memory),,,,0,0,89087,r20_release.rst
+r20-l1,00f3ab2,tm_port,lane-bound rerun on the r20 layouts (FAIL: view comparison stopped on a Tcl return; its contrast could not fail),,,,,,5015,r20_release.rst
+r20-l2,b265f45,tm_port,lane-bound rerun on the r20 layouts (pass; contrast 1.280 ps),,,,,,5015,r20_release.rst

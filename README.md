@@ -89,13 +89,17 @@ metal revisions; design review, M0 to M7), the top's global routing has no
 overflow, and both levels have an ECO stage, which at the top stepped 13
 delay cells down on paths that missed setup.
 
-Open, and not a pending row:
+Open, as the project's own row `own:top_hold_cells` of `signoff/pending`
+(sign-off reads rows of other names as the project's own):
 
 - The top's hold cells take 235.7 um2, over the 200.8 um2 (half of release
   1.1's) that release 1.2 met with 177.8 um2. The global-route stage
   inserted 1,812 cells against 961, and the worst MC and NP bits keep 33 and
   49 ps of hold at FF, so the cells overshoot the repair's 5 ps. The cause is
   not yet found (`runs/r20_release.rst`).
+
+Seen, and not misses:
+
 - The top's worst register setup at SS is +1.2 ps (+43.9 ps in release 1.2),
   on an MC read-response capture register behind delay cells. It passes.
 - The spare flops are clocked and draw 32 uW in each partition and 193 uW at
@@ -244,8 +248,9 @@ and the layouts, netlists, SPEF, Liberty views and lane reports differ
 (`runs/handoff_manifest_1.3.txt`). The trials are recorded in
 `runs/r19_spare_trials.rst` and the release in `runs/r20_release.rst`. The
 commits after 60315b7 change only records, documents, a log excerpt in
-`tools/logs` and the lane bound's view comparison (b265f45), which gives the
-same bounds on the layouts of r20; no layout changes.
+`tools/logs`, the lane bound's view comparison (b265f45), which gives the
+same bounds on the layouts of r20, the spare report's settings reader and
+one comment of the spare script; no layout changes.
 
 What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
 and in its release run. What stays open: the top `thermal_tm`, on the three
