@@ -93,8 +93,21 @@ module tm_segmenter
   assign accept = np_tvalid & np_tready;
 
   // Admission and the discard after reset
+  // free_cells takes a cell out in the cycle after the buffer manager accepts it, when
+  // used lets go of its entry, so the cells of earlier packets still in the ring are
+  // counted by used alone. Admission needs 150 cells beyond them: one constant compare
+  // for each value of used, then a select, both from registers.
   assign first = !in_packet;
-  assign admit_ok = free_cells >= 15'(ADMIT_CELLS);
+
+  always_comb begin
+    case (used)
+      2'd0: admit_ok = free_cells >= 15'(ADMIT_CELLS);
+      2'd1: admit_ok = free_cells >= 15'(ADMIT_CELLS + 1);
+      2'd2: admit_ok = free_cells >= 15'(ADMIT_CELLS + 2);
+      default: admit_ok = free_cells >= 15'(ADMIT_CELLS + 3);
+    endcase
+  end
+
   assign drop = first ? (flushing | !admit_ok) : dropping;
   assign place = accept & !drop;
   assign allocate = place & !second_half;

@@ -1517,7 +1517,7 @@ module thermal_tm_tb;
   endtask
 
   // Fabric stalls every port until admission drops packets
-  task automatic run_buffer_full();
+  task automatic stall_part();
     logic [31:0] free_cells;
     logic [31:0] dropped;
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1550,7 +1550,160 @@ module thermal_tm_tb;
         consume_interval[port][dest] = 1;
       end
     end
-    finish_run(30000.0);
+    admission_may_drop = 0;
+  endtask
+
+  // Memory writes, one for each cell that enters the buffer
+  int unsigned mc_writes = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1 && mc_wr_valid === 1) begin
+      mc_writes++;
+    end
+  end
+
+  // The NP stream must not be held back while the buffer has cells for every
+  // packet it admitted
+  task automatic wait_np_idle_within(real timeout_ns, string what);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (!np_idle()) begin
+      @(posedge core_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: the NP stream is still held back %0.0f ns on, with %0d packets to send",
+                       what, timeout_ns, np_requests.size() + np_busy));
+        return;
+      end
+    end
+  endtask
+
+  // Once the stream is idle and no cell leaves, FREE_CELLS, the memory writes
+  // and the packet counts must match the bench's own admission
+  task automatic expect_exact(string what, int unsigned writes_before, int unsigned cells_before);
+    logic [31:0] value;
+    wait_core_cycles(20);
+    apb_read(REG_FREE_CELLS, value);
+    if (value != exact_free) begin
+      fail($sformatf("%s: FREE_CELLS reads %0d, the admitted packets leave %0d", what, value, exact_free));
+    end
+    if (mc_writes - writes_before != cells_before - exact_free) begin
+      fail($sformatf("%s: %0d cells written, the admitted packets have %0d", what,
+                     mc_writes - writes_before, cells_before - exact_free));
+    end
+    apb_expect(REG_PACKETS_IN, 32'hFFFF_FFFF, packets_admitted - packets_lost_admission);
+    apb_expect(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, packets_lost_admission + reset_discards);
+  endtask
+
+  // Give one destination after another room for more frames, while none
+  // drains, until count cells have left the buffer
+  int release_next = 0;
+
+  task automatic release_cells(int count);
+    int port;
+    int dest;
+    int step;
+    while (count > 0) begin
+      port = release_next % NUM_PORTS;
+      dest = (release_next / NUM_PORTS) % NUM_DESTS;
+      release_next++;
+      step = (count > 16) ? 16 : count;
+      room[port][dest] += step;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int d = 0; d < NUM_DESTS; d++) begin
+          frames_target[p][d] = dest_frames[p][d];
+        end
+      end
+      frames_target[port][dest] += step;
+      wait_dest_frames(5000.0, "buffer_full release");
+      count -= step;
+    end
+    // Freed cells reach FREE_CELLS a few cycles after their reads
+    wait_core_cycles(100);
+  endtask
+
+  // Admission at the edge of a full buffer. The fabric has no room on any
+  // destination and keeps every frame, so a cell leaves only when the bench
+  // gives room, and the bench knows the free cells exactly. Each case ends a
+  // packet A so that the free cells left, counted with every cell of A, are
+  // just above or below 150, and a packet B of 9,600 bytes follows with no gap.
+  task automatic admission_part();
+    // {free cells after A, bytes of A}
+    int cases [6][2] = '{'{149, 1}, '{150, 65}, '{148, 130}, '{147, 9600}, '{151, 193}, '{149, 640}};
+    int unsigned writes_before;
+    int unsigned cells_before;
+    int need;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 0;
+        consume_interval[port][dest] = 0;
+      end
+    end
+    power_on();
+    // Ports disabled: 106 packets of 9,600 bytes leave 228 free cells, then
+    // A of 79 cells leaves 149, too few for B
+    apb_write(REG_CONTROL, 32'h0000_0004);
+    admission_exact = 1;
+    exact_free = IDLE_FREE_CELLS;
+    send(queue_of(0, 0, 0), 1);
+    wait_np_idle_within(1000.0, "buffer_full discard after reset");
+    writes_before = mc_writes;
+    cells_before = exact_free;
+    for (int index = 0; index < 106; index++) begin
+      send(spread_queue(index), 9600);
+    end
+    wait_np_idle_within(40000.0, "buffer_full fill");
+    expect_exact("buffer_full fill", writes_before, cells_before);
+    if (exact_free != 228) begin
+      fail($sformatf("buffer_full: the fill leaves %0d free cells in the bench's count, not 228", exact_free));
+    end
+    send(queue_of(1, 5, 1), 4993);
+    send(queue_of(2, 9, 3), 9600);
+    wait_np_idle_within(1000.0, "buffer_full ports disabled");
+    expect_exact("buffer_full ports disabled", writes_before, cells_before);
+    if (exact_dropped != 1) begin
+      fail($sformatf("buffer_full: the bench dropped %0d packets with the ports disabled, not 1", exact_dropped));
+    end
+
+    // Ports enabled, the fabric holding its credit, and the longest row cycle
+    apb_write(REG_CONTROL, 32'h0000_0F08);
+    wait_core_cycles(20);
+    trc_limit = 8;
+    foreach (cases[index]) begin
+      need = cases[index][0] + cells_of(cases[index][1]) - exact_free;
+      if (need < 0) begin
+        fail($sformatf("buffer_full case %0d: %0d cells free, more than the case needs", index, exact_free));
+        break;
+      end
+      release_cells(need);
+      exact_free += need;
+      cells_before += need;
+      send(queue_of(index % 4, 15, index % 4), cases[index][1]);
+      send(queue_of((index + 1) % 4, 14, 2), 9600);
+      wait_np_idle_within(1000.0, $sformatf("buffer_full case %0d", index));
+      expect_exact($sformatf("buffer_full case %0d", index), writes_before, cells_before);
+    end
+    if (exact_dropped != 5) begin
+      fail($sformatf("buffer_full: the bench dropped %0d packets in all, not 5", exact_dropped));
+    end
+    admission_exact = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DESTS; dest++) begin
+        room[port][dest] = 32;
+        consume_interval[port][dest] = 1;
+      end
+    end
+  endtask
+
+  // The stall first, then admission at the edge of a full buffer
+  task automatic run_buffer_full();
+    stall_part();
+    wait_drained(30000.0);
+    final_check();
+    check_registers();
+    $display("stall part done at %0.1f ns with %0d failures", $realtime, failures);
+    power_off();
+    admission_part();
+    finish_run(80000.0);
   endtask
 
   // Every register, and configuration changes under traffic

@@ -16,6 +16,8 @@ package tm_tb_pkg;
 
   // Every queue keeps one sentinel cell, so an idle buffer has this many free
   localparam int IDLE_FREE_CELLS = NUM_CELLS - NUM_QUEUES;
+  // A packet whose first beat finds fewer free cells is dropped whole
+  localparam int ADMIT_CELLS = 150;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -148,6 +150,12 @@ package tm_tb_pkg;
   int unsigned open_offset [NUM_QUEUES];
   logic [1:0]  open_loss [NUM_QUEUES];
   bit          admission_may_drop = 0;
+  // While no cell can leave the buffer, the bench knows the free cells and
+  // decides each packet's admission itself, counting every cell of the
+  // packets admitted before
+  bit          admission_exact = 0;
+  int          exact_free = 0;
+  int unsigned exact_dropped = 0;
   realtime     lossy_until [NUM_PORTS];
 
   int unsigned parity_errors_due = 0;
@@ -224,6 +232,17 @@ package tm_tb_pkg;
     expected_packet_t entry;
     int port;
     port = queue[7:6];
+    if (admission_exact) begin
+      if (exact_free < ADMIT_CELLS) begin
+        packets_admitted++;
+        packets_lost_admission++;
+        cells_admitted[port] += cells_of(length);
+        cells_lost_admission[port] += cells_of(length);
+        exact_dropped++;
+        return;
+      end
+      exact_free -= cells_of(length);
+    end
     entry.id = id;
     entry.length = length;
     entry.loss = LOSS_NONE;
