@@ -808,9 +808,17 @@ module thermal_tm_tb;
     int unsigned delivered_start;
     int unsigned delivered_end;
     real         rate;
+    int          packet_bytes;
+    bit          random_queues;
+    // +packet_bytes=N and +random_queues measure other loads; the bar of 200
+    // Gb/s holds for the default, and the NP keeps 7,200 beats to send
+    if (!$value$plusargs("packet_bytes=%d", packet_bytes)) begin
+      packet_bytes = 65;
+    end
+    random_queues = $test$plusargs("random_queues");
     power_on();
-    for (int index = 0; index < 2400; index++) begin
-      send(spread_queue(index), 65);
+    for (int index = 0; index < 7200 / ((packet_bytes + 31) / 32); index++) begin
+      send(random_queues ? 8'($urandom_range(255)) : spread_queue(index), packet_bytes);
     end
     #(2000.0);
     window_start = $realtime;
@@ -821,12 +829,13 @@ module thermal_tm_tb;
     if (np_idle()) begin
       fail("workload: the NP ran out of packets inside the measuring window");
     end
-    rate = real'(delivered_end - delivered_start) * 85.0 * 8.0 / (window_end - window_start);
+    // Each packet counts 20 bytes of preamble and gap on the line
+    rate = real'(delivered_end - delivered_start) * real'(packet_bytes + 20) * 8.0 / (window_end - window_start);
     $display("FIGURE line_rate_gbps %0.1f", rate);
     $display("FIGURE steady_start_ns %0.1f", window_start);
     $display("FIGURE steady_end_ns %0.1f", window_end);
     if (rate < 200.0) begin
-      fail($sformatf("workload: %0.1f Gb/s of 65-byte packets, below 200", rate));
+      fail($sformatf("workload: %0.1f Gb/s of %0d-byte packets, below 200", rate, packet_bytes));
     end
     finish_run(10000.0);
   endtask
