@@ -122,9 +122,12 @@ alone. It must be held low for at least 100 ns with its clock running.
      - what it does at the ports when applied alone
    * - ``core_rst_n``
      - south
-     - ``np_tready``, ``mc_wr_valid`` and ``mc_rd_valid`` are low. After the
-       release ``np_tready`` stays low while the link RAM is initialized
-       (about 2,100 core cycles), and the first packet or packet tail that
+     - ``np_tready`` is low. ``mc_wr_valid`` and ``mc_rd_valid`` can carry
+       one access launched on the first core edge after ``core_rst_n`` falls,
+       and are low from the next edge. After the release ``np_tready`` stays
+       low while the link RAM is initialized, and rises on the 2,051st core
+       edge (the 2,052nd if the synchronizer misses the first). The first
+       packet or packet tail that
        the NP offers after that is dropped. Responses to reads issued before
        the reset are discarded. Every port's link goes down, so a frame in
        flight is cut short, and each port initializes its link in a new
@@ -132,8 +135,10 @@ alone. It must be held low for at least 100 ns with its clock running.
        ``apb_pslverr``.
    * - ``apb_rst_n``
      - east
-     - ``apb_pready`` is low, and an access in flight ends with no answer.
-       The registers keep their values.
+     - ``apb_pready`` is low. An access in flight ends with no answer if the
+       master drops it, and is performed and answered after the release if
+       the master keeps ``apb_psel`` and ``apb_penable`` high. The registers
+       keep their values.
    * - ``fab_tx_rst_n_P``
      - east
      - The lanes of port P go idle and its link goes down, to come up again

@@ -289,13 +289,15 @@ suffix, and a link to the top in the core domain.
      - out
      - 4
      - core
-     - current session number
+     - current session number: the last one learned, kept until the next is
+       learned, 0 after a core reset until the first
    * - ``stat_credit_messages``
      - out
      - 16
      - core
      - credit messages accepted (the one that set the session in LEARN and
-       each one that set a limit), wraps
+       each one that set a limit), wraps. Kept across link restarts and
+       cleared only by a core reset.
    * - ``fab_tx_data``
      - out
      - 64
@@ -357,8 +359,12 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer. While a domain is in reset its ready and valid outputs are low
 (``np_tready``, ``mc_wr_valid`` and ``mc_rd_valid`` in the core domain,
 ``apb_pready`` in the APB domain, ``link_ready`` while the port's data FIFO is
-in reset), and a port's lanes are idle while its transmit domain is in reset.
-The lane clocks keep running, since they follow ``fab_tx_clk_P``.
+in reset). ``mc_wr_valid`` and ``mc_rd_valid`` can carry one access launched on
+the first core edge after ``core_rst_n`` falls, and are low from the next edge.
+A port's lanes go idle within two lane cycles after ``fab_tx_rst_n_P`` falls
+and stay idle while its transmit domain is in reset, and a core reset cuts a
+frame in flight within eight lane cycles after ``core_rst_n`` falls. The lane
+clocks keep running, since they follow ``fab_tx_clk_P``.
 
 A reset must be held low for at least 100 ns with its clock running. That
 covers the synchronizers and lets each cross-domain FIFO see the reset on its
@@ -380,13 +386,16 @@ a cycle with ``np_tvalid`` and ``np_tready`` both high.
   destination[5:4] and the local destination is destination[3:0].
 * ``np_tlast`` marks the last beat. Packets are 1 to 9,600 bytes, and longer
   packets must not be sent.
-* At the first beat of a packet, if fewer than 150 cells are free (FREE_CELLS),
-  the whole packet is accepted and discarded, and PACKETS_DROPPED counts it.
-  Otherwise PACKETS_IN counts it.
-* After a core reset ``np_tready`` stays low while the link RAM is initialized
-  (about 2,100 cycles), and the beats up to and including the first beat with
-  ``np_tlast`` are then accepted and discarded. PACKETS_DROPPED counts them as
-  one packet.
+* At the first beat of a packet, admission takes FREE_CELLS less the cells of
+  the packets admitted before that still wait in the segmenter for the buffer
+  manager (at most three). If fewer than 150 are left, the whole packet is
+  accepted and discarded, and PACKETS_DROPPED counts it. Otherwise PACKETS_IN
+  counts it, and the buffer has room for all of its cells.
+* After a core reset ``np_tready`` stays low while the link RAM is initialized:
+  it rises on the 2,051st ``core_clk`` edge after ``core_rst_n`` rises (the
+  2,052nd if the synchronizer misses the first). The beats up to and including
+  the first beat with ``np_tlast`` are then accepted and discarded.
+  PACKETS_DROPPED counts them as one packet.
 * ``np_tready`` can also fall at any time while the buffer manager cannot take
   a cell.
 
@@ -470,8 +479,9 @@ An access completes with ``apb_pslverr`` 1, ``apb_prdata`` 0 and no effect if
 its address is not in the table (including addresses that are not a multiple
 of 4), if it writes a read-only register, if it writes CONTROL.trc with a value
 outside 2 to 8, or if the APB side sees the core domain in reset. The APB side
-sees a core reset until up to two APB cycles after ``core_rst_n`` rises, so an
-access whose setup phase starts within that time may still be refused. Writes
+sees a core reset from at most three APB cycles after ``core_rst_n`` falls
+until up to two APB cycles after it rises, so an access whose setup phase
+starts within two APB cycles after the rise may still be refused. Writes
 use only bits [11:8] and [3:0] of ``apb_pwdata``.
 
 ``apb_pready`` is low while the APB domain is in reset, and an access started
@@ -494,8 +504,10 @@ side of the bridge, but not the registers.
    * - 0x004
      - CONTROL
      - RW
-     - [3:0] trc, row cycle in core cycles, 2 to 8, reset 4. [11:8]
-       port_enable, reset 0xF. A port whose bit is 0 gets no new picks.
+     - [3:0] trc, row cycle in core cycles, 2 to 8, reset 4. Two accesses
+       of one bank that straddle a change are spaced by the value in force at
+       the earlier one. [11:8] port_enable, reset 0xF. A port whose bit is 0
+       gets no new picks.
    * - 0x008
      - STATUS
      - RO
@@ -503,7 +515,10 @@ side of the bridge, but not the registers.
    * - 0x00C
      - FREE_CELLS
      - RO
-     - [14:0] free cells, 16,128 when all queues are empty
+     - [14:0] free cells, 16,128 when all queues are empty. A cell counts
+       as used from the cycle after the buffer manager takes it, and as free
+       again two cycles after it is returned. Admission also counts as used
+       the cells of admitted packets not yet taken (NP stream).
    * - 0x010
      - PACKETS_IN
      - RO
@@ -527,8 +542,10 @@ side of the bridge, but not the registers.
    * - 0x040 + 4P
      - PORT_STATUS_P
      - RO
-     - [0] link up. [7:4] session. [31:16] credit messages
-       (``stat_credit_messages``).
+     - [0] link up. [7:4] session, the last one learned, kept until the
+       next is learned, 0 after a core reset until the first. [31:16] credit
+       messages (``stat_credit_messages``), kept across link restarts and
+       cleared only by a core reset.
 
 Fabric interface
 ================
@@ -597,8 +614,9 @@ bytes (2 lane cycles).
      - 0
    * - 4, 5
      - data frames: sequence number of the frame on the port, modulo 65,536,
-       low byte in byte 4. The first data frame after the link comes up has
-       number 0. 0 otherwise.
+       low byte in byte 4. Data frames are numbered among themselves, and
+       count and init frames take no number. The first data frame after the
+       link comes up has number 0. 0 otherwise.
    * - 6, 7
      - count frames: data frames sent to the destination in this session,
        modulo 4,096, low byte in byte 6 and the high nibble in byte 7 [3:0].
@@ -655,9 +673,13 @@ Transmit rules
 * While the link initializes, the port sends an init frame with its new
   session at least every 64 lane cycles and nothing else.
 * While the link is up, it sends a data frame for each cell, in the order the
-  cells arrive, and a count frame every 256 lane cycles for the next
-  destination in round robin (0, 1, ... 15, 0, ...). A count frame goes
-  between two frames, in order with the data, and needs no credit.
+  cells arrive, and count frames for one destination after another in round
+  robin (0, 1, ... 15, 0, ...). A count frame falls due every 256 lane cycles
+  from a free-running timer and is sent when the frame in progress ends, so
+  count frames start 247 to 265 lane cycles apart. After each link-up the
+  round robin starts again at destination 0, and the first count frame falls
+  due within 256 lane cycles. A count frame goes between two frames, in order
+  with the data, and needs no credit.
 * At other times the lanes are idle.
 * A data frame is sent only against a credit of its destination.
 * A frame being sent when the port's data FIFO is reset (by a core or transmit
@@ -721,7 +743,8 @@ What the fabric must do
   reset of the fabric).
 * Send as limit the data frames received for the destination plus the free
   slots of its buffer for the destination (buffer size less the frames held),
-  modulo 4,096.
+  modulo 4,096. The room for one destination is at most 2,047 frames, since
+  the port reads a credit of 2,048 or more as 0.
 * Take a frame into account within a bounded time. Every credit message whose
   first byte reaches the block's pins 200 ns or more after the last lane cycle
   of a frame has left them must already reflect that frame (the session of an
@@ -772,8 +795,12 @@ Collisions
      - Refused as during the reset, or completed normally once the APB side
        has seen the reset end (see APB registers).
    * - APB reset during an access
-     - The access is dropped with no answer. A write may or may not take
-       effect, depending on whether it had reached the core side.
+     - The bridge gives no answer during the reset, but the master is not
+       reset with it. A master that drops the access sees it end with no
+       answer, and a write may or may not take effect, depending on whether
+       it had reached the core side. A master that keeps ``apb_psel`` and
+       ``apb_penable`` high across the reset has the access performed (a
+       write takes effect) and answered once the bridge is out of reset.
    * - APB access in the first cycle after ``apb_rst_n`` rises
      - Waits with ``apb_pready`` low until the bridge is out of reset, then
        completes normally.
@@ -799,7 +826,10 @@ Collisions
        packet or packet tail after it is discarded, which can drop one
        complete packet.
    * - buffer full
-     - A packet whose first beat finds fewer than 150 free cells is dropped
-       whole. An admitted packet is never cut.
+     - A packet whose first beat finds fewer than 150 free cells, counting
+       the cells of the packets admitted before it as used, is dropped whole.
+       An admitted packet is never cut, and the stream never waits for a cell
+       to come free.
    * - CONTROL.port_enable cleared while picks of that port are in flight
-     - Picks already made complete, and no new picks are made.
+     - Picks already made complete, and no new picks are made: at most four
+       reads of that port follow the write.

@@ -65,6 +65,14 @@ packet takes three cycles and the NP can offer at most 333 Mpps. At line rate
 the buffer manager writes and reads 2 x 294 = 588 M cells/s each way, out of
 1,000 M slots per second (one write and one read per core cycle).
 
+The requirements size the slice for 65-byte packets only. Measured in the
+bench's workload run with queues spread evenly (run r21), the slice carries
+line rate, counting 20 bytes of preamble and gap per packet, from 31 bytes
+up: 203.8 Gb/s at 31 bytes, 207.8 at 32, 239.9 at 40, and at least 200 Gb/s
+at every size from 31 to 160 bytes and at 192, 256, 512, 1,000, 1,500, 4,000
+and 9,600 bytes. Packets of one cell pass at one every two core cycles
+(500 Mpps), so 30 bytes give 199.8 Gb/s and 20 bytes 160.7.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -199,10 +207,13 @@ cell at a time with its queue, byte count (1 to 64), start and end of packet.
 A packet of L bytes makes ceil(L / 64) cells, and its last cell holds the
 remaining bytes. The queue id is sampled on the first beat.
 
-At the first beat of a packet the segmenter compares the free cells with 150,
-the cell count of the longest packet. Below that the whole packet is accepted
-from the NP and discarded, and counted as dropped. An admitted packet therefore
-always finds cells for all of its data.
+At the first beat of a packet the segmenter compares with 150, the cell count
+of the longest packet, the buffer manager's free cells less the entries of its
+own cell ring in use. Those entries hold cells of earlier packets that the
+buffer manager has not taken yet (up to three), and both counts change on the
+edge after it takes one. Below 150 the whole packet is accepted from the NP
+and discarded, and counted as dropped. An admitted packet therefore always
+finds cells for all of its data.
 
 After a core reset the segmenter holds ``np_tready`` low until the link RAM is
 initialized. It then discards beats up to and including the first one with
@@ -329,8 +340,9 @@ rewritten before its read has been issued.
 
 After a core reset the buffer manager writes all link entries with valid low,
 threads the free lists and sets H and T of each queue to its initial sentinel.
-All eight macros are written in parallel, 2,048 words each, which takes about
-2,100 cycles. STATUS.init_done is set at the end.
+All eight macros are written in parallel, 2,048 words each, and ``np_tready``
+rises on the 2,051st core edge after ``core_rst_n`` rises (the 2,052nd if the
+synchronizer misses the first). STATUS.init_done is set at the end.
 
 Dequeue pipeline
 ================

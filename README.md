@@ -41,7 +41,8 @@ figures around the macros are estimates.
 
 | target | required | measured (r20) |
 |---|---|---|
-| line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload) |
+| line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload, queues spread evenly: consecutive packets to different ports, every queue once in 256 packets); 210.3 to 211.3 Gb/s with queues drawn at random (+random_queues, three seeds, r21) |
+| smallest packet at line rate | not required | 31 bytes, 203.8 Gb/s; every size from 31 to 160 bytes and seven larger ones measured at 200 Gb/s or more, 30 bytes 199.8 Gb/s (test=workload +packet_bytes=N, queues spread evenly, r21) |
 | core_clk, partition | 1.0 GHz at SS | met: setup +4.4 ps (lane window, SS), hold +4.8 ps (sign-off) |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
 | all clocks, flat across both levels | as above | met: core_clk setup +4.3 ps (SS), hold +7.1 ps (FF, both modes); lane windows setup +4.5 ps, hold +4.3 ps (SS) |
