@@ -22,8 +22,17 @@ proc eco_misses {scenes} {
       incr misses [llength [find_timing_paths -scenes $scene -path_delay $delay -slack_max [expr {$margin - 1e-3}] \
         -group_path_count 100000 -endpoint_path_count 1]]
     }
+    if {[info exists ::eco_input_ports]} {
+      incr misses [llength [eco_input_ends $scene]]
+    }
   }
   return $misses
+}
+
+# Endpoints of the inputs that keep a hold margin of their own
+proc eco_input_ends {scene} {
+  return [find_timing_paths -scenes $scene -from [get_ports $::eco_input_ports] -path_delay min \
+    -slack_max [expr {$::eco_input_hold_margin - 1e-3}] -group_path_count 100000 -endpoint_path_count 1]
 }
 
 if {!$repair} {
@@ -114,6 +123,44 @@ foreach end [find_timing_paths -path_delay max -slack_max [expr {$eco_setup_marg
   }
 }
 puts "eco: $steps steps down of delay cells on paths that missed setup"
+
+# Delay cells before the endpoints of the inputs with a margin of their own
+# Each such endpoint below the margin gets a delay cell before its pin, one size up at
+# a time while the endpoint keeps the setup margin, and another once the largest size
+# is not enough.
+if {[info exists eco_input_ports]} {
+  set input_ends {}
+  foreach scene $scenes {
+    foreach path [eco_input_ends $scene] {
+      dict set input_ends [get_full_name [$path pin]] 1
+    }
+  }
+  set inserted 0
+  foreach endpoint [dict keys $input_ends] {
+    set cells 0
+    while {[eco_slack $endpoint min $scenes] < $eco_input_hold_margin} {
+      if {[incr cells] > 4} {
+        error "eco: $endpoint keeps less than $eco_input_hold_margin ps of hold after four delay cells"
+      }
+      set cell [get_full_name [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $endpoint] \
+        -buffer_name hold -net_name hold_net]]
+      incr inserted
+      set size 1
+      while {$size < 4 && [eco_slack $endpoint min $scenes] < $eco_input_hold_margin} {
+        replace_cell $cell HB[expr {$size + 1}]xp67_ASAP7_75t_R
+        if {[eco_slack $endpoint max $scenes] < $eco_setup_margin} {
+          replace_cell $cell HB${size}xp67_ASAP7_75t_R
+          break
+        }
+        incr size
+      }
+      if {[eco_slack $endpoint max $scenes] < $eco_setup_margin} {
+        error "eco: $endpoint misses setup with the delay cells its hold margin needs"
+      }
+    }
+  }
+  puts "eco: $inserted delay cells for [dict size $input_ends] input endpoints below $eco_input_hold_margin ps of hold"
+}
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -33,6 +33,15 @@ set repair_skip_ports {fab_tx_data_* fab_tx_frame_* fab_tx_parity_*}
 # Endpoints below these slacks, in ps, are repaired after routing.
 set eco_setup_margin 0
 set eco_hold_margin 3
+# The port budgets count from the mean clock arrival of the registers that a
+# session sees. The top's sessions see only its own registers, the chip and the
+# flat timing of both levels the partitions' too. On run r21's first layout that
+# mean came 10.6 ps earlier flat at FF, and two MC inputs missed hold there by
+# 0.2 ps while the top's own timing gave them 10.4 ps. The ECO keeps the
+# core-clock inputs 13 ps above zero hold in the top's own timing, which leaves
+# them at least 2.4 ps flat.
+set eco_input_ports {mc_rd_resp_* np_t*}
+set eco_input_hold_margin 13
 
 # Routing
 set route_layer_adjustment 0.25
