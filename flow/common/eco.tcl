@@ -3,7 +3,14 @@ set level $::env(FLOW_LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/$level/backend.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
-set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
+# The repair session gets the classes of endpoints that the extracted timing found
+# below their targets, as FLOW_ECO_REPAIR, and repairs those alone: the estimates
+# of its incremental routing read hold worse than the extraction, and a hold repair
+# run on them added 277 delay cells that no extracted endpoint needed (run r21).
+set repair {}
+if {[info exists ::env(FLOW_ECO_REPAIR)]} {
+  set repair $::env(FLOW_ECO_REPAIR)
+}
 
 read_corner_libraries {SS FF}
 read_db $::env(FLOW_IN)/$level.odb
@@ -14,16 +21,16 @@ set_propagated_clock [all_clocks]
 set out $::env(FLOW_OUT)
 set spef $out/$level.routed.spef
 
-# Endpoints below the ECO's targets in any scene
+# Endpoints below the ECO's targets in any scene, by class: setup, hold, inputs
 proc eco_misses {scenes} {
-  set misses 0
+  set misses [dict create setup 0 hold 0 inputs 0]
   foreach scene $scenes {
-    foreach {delay margin} [list max $::eco_setup_margin min $::eco_hold_margin] {
-      incr misses [llength [find_timing_paths -scenes $scene -path_delay $delay -slack_max [expr {$margin - 1e-3}] \
-        -group_path_count 100000 -endpoint_path_count 1]]
+    foreach {class delay margin} [list setup max $::eco_setup_margin hold min $::eco_hold_margin] {
+      dict incr misses $class [llength [find_timing_paths -scenes $scene -path_delay $delay \
+        -slack_max [expr {$margin - 1e-3}] -group_path_count 100000 -endpoint_path_count 1]]
     }
     if {[info exists ::eco_input_ports]} {
-      incr misses [llength [eco_input_ends $scene]]
+      dict incr misses inputs [llength [eco_input_ends $scene]]
     }
   }
   return $misses
@@ -35,7 +42,7 @@ proc eco_input_ends {scene} {
     -slack_max [expr {$::eco_input_hold_margin - 1e-3}] -group_path_count 100000 -endpoint_path_count 1]
 }
 
-if {!$repair} {
+if {$repair eq ""} {
   # The routed database goes on unchanged unless a repair replaces it
   write_db $out/$level.odb
 
@@ -47,12 +54,19 @@ if {!$repair} {
   read_spef $spef
   report_scene_slacks $scenes
   set misses [eco_misses $scenes]
-  puts "eco: $misses endpoints below target"
-  if {$misses > 0} {
-    exec env FLOW_ECO_REPAIR=1 $::env(FLOW_PNR) -exit [info script] >@ stdout 2>@ stderr
+  set classes {}
+  dict for {class count} $misses {
+    puts "eco: $count $class endpoints below target"
+    if {$count > 0} {
+      lappend classes $class
+    }
+  }
+  if {[llength $classes] > 0} {
+    exec env FLOW_ECO_REPAIR=[join $classes ,] $::env(FLOW_PNR) -exit [info script] >@ stdout 2>@ stderr
   }
   exit
 }
+set repair [split $repair ,]
 
 # Repair on the routed database
 set scenes [read_constraints_after_tree $repair_skip_ports]
@@ -93,8 +107,12 @@ proc eco_slack {pin delay scenes} {
 
 set hold_target [expr {max($eco_hold_margin, $hold_margin)}]
 set steps 0
-foreach end [find_timing_paths -path_delay max -slack_max [expr {$eco_setup_margin - 1e-3}] \
-    -group_path_count 100000 -endpoint_path_count 1] {
+set setup_ends {}
+if {"setup" in $repair} {
+  set setup_ends [find_timing_paths -path_delay max -slack_max [expr {$eco_setup_margin - 1e-3}] \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+foreach end $setup_ends {
   set endpoint [$end pin]
   set seen {}
   foreach path_pin [[$end path] pins] {
@@ -128,7 +146,7 @@ puts "eco: $steps steps down of delay cells on paths that missed setup"
 # Each such endpoint below the margin gets a delay cell before its pin, one size up at
 # a time while the endpoint keeps the setup margin, and another once the largest size
 # is not enough.
-if {[info exists eco_input_ports]} {
+if {"inputs" in $repair} {
   set input_ends {}
   foreach scene $scenes {
     foreach path [eco_input_ends $scene] {
@@ -162,8 +180,12 @@ if {[info exists eco_input_ports]} {
   puts "eco: $inserted delay cells for [dict size $input_ends] input endpoints below $eco_input_hold_margin ps of hold"
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {"setup" in $repair} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {"hold" in $repair} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
