@@ -74,3 +74,9 @@ r20-p,60315b7,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r20_release.rst
 r20-t,60315b7,thermal_tm,release (fails only on the three open items; a first attempt stopped for memory),,,,0,0,89087,r20_release.rst
 r20-l1,00f3ab2,tm_port,lane-bound rerun on the r20 layouts (FAIL: view comparison stopped on a Tcl return; its contrast could not fail),,,,,,5015,r20_release.rst
 r20-l2,b265f45,tm_port,lane-bound rerun on the r20 layouts (pass; contrast 1.280 ps),,,,,,5015,r20_release.rst
+r21-0,2208cf2,thermal_tm,trial sign-off of the top alone (FAIL: lock on the own pending row; levels and power without a partition run),,,,1,0,89087,r21_release.rst
+r21-a,f13ad43,thermal_tm,make signoff (FAIL: own check flat-timing; hold at FF -0.2 ps on two MC inputs),,,,1,0,89087,r21_release.rst
+r21-b,2c98219,thermal_tm,make signoff (pass; hold cells 211.6 um2 over the 200.8 um2 target),,,,1,0,89087,r21_release.rst
+r21-g,87ab4bc (working tree),thermal_tm,trial layout with M3's route adjustment at 0.2 (one edge still over; not kept),,,,1,,,r21_release.rst
+r21-p,38e04ae,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r21_release.rst
+r21-t,38e04ae,thermal_tm,release (fails only on the three open items),,,,1,0,89087,r21_release.rst

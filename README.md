@@ -12,59 +12,61 @@ schedulers, the read path and the APB registers.
 
 ![Routed top level](doc/images/thermal_tm.png)
 
-The routed top of run r20: the link macros in facing pairs around the central
-column, and the four partitions abutting the south edge.
+The routed top of run r21 (release 1.4): the link macros in facing pairs
+around the central column, and the four partitions abutting the south edge.
 
 The design is **not signed off**. One `make signoff` from a clean checkout of
-release 1.3 (commit 60315b7), with an empty `build/`, rebuilt both levels from
+release 1.4 (commit 38e04ae), with an empty `build/`, rebuilt both levels from
 RTL to GDS and gave SIGNOFF PASS for the partition `tm_port` and SIGNOFF OPEN
 for the top `thermal_tm`. The top is open on three items, each a 'tool:' row
 with a stand-in: the lane outputs timed through the partition's view, the
 parasitics of the abutted fabric nets, and port buffers on those nets. Every
-own check of the project passed in that run but one step of the lane bound,
-which failed on a script fault and passed once that was fixed. The top's
-hold cells (235.7 um2) miss the 200.8 um2 that release 1.2 met. All figures
-below come from that run (r20) unless a row says otherwise.
+own check of the project passed in that run, and the top's hold cells
+(195.5 um2) meet their 200.8 um2 target again. The top's global routing left
+one gcell edge a track over its adjusted capacity, which detailed routing
+routed clean. All figures below come from that run (r21) unless a row says
+otherwise.
 
-The RTL is frozen at commit 67723f9, which added the revision field of the ID
-register (tie cells set in metal) and changed nothing else. Since release 1.0
-the link RAM's simulation model in `macros/` takes an option that corrupts
-the parity of chosen link entries, for the testbench alone. The outlines are
-frozen at those of r08 and r09 (partition 60.048 x 86.130 um, top 298.080 x
-302.400 um). Every shape of both GDS files lies inside its outline
-(`make outline`).
+The RTL changed last at commit 2208cf2, which makes admission count the
+cells of earlier packets still in the segmenter's ring; the partition's RTL,
+netlist and layout are those of release 1.3. The ID register still reads
+0x544D0001. Since release 1.0 the link RAM's simulation model in `macros/`
+takes an option that corrupts the parity of chosen link entries, for the
+testbench alone. The outlines are frozen at those of r08 and r09 (partition
+60.048 x 86.130 um, top 298.080 x 302.400 um). Every shape of both GDS files
+lies inside its outline (`make outline`).
 
 ## Targets and results
 
 Timing rests on the macros' typical-only views, derated by 10%, so the top's
 figures around the macros are estimates.
 
-| target | required | measured (r20) |
+| target | required | measured (r21) |
 |---|---|---|
 | line rate, 65-byte packets | at least 200 Gb/s | 225.5 Gb/s (bench, test=workload, queues spread evenly: consecutive packets to different ports, every queue once in 256 packets); 210.3 to 211.3 Gb/s with queues drawn at random (+random_queues, three seeds, r21) |
 | smallest packet at line rate | not required | 31 bytes, 203.8 Gb/s; every size from 31 to 160 bytes and seven larger ones measured at 200 Gb/s or more, 30 bytes 199.8 Gb/s (test=workload +packet_bytes=N, queues spread evenly, r21) |
-| core_clk, partition | 1.0 GHz at SS | met: setup +4.4 ps (lane window, SS), hold +4.8 ps (sign-off) |
+| core_clk, partition | 1.0 GHz at SS | met: setup +4.4 ps (lane window, SS), hold +4.8 ps (sign-off), the layout of release 1.3 |
 | fab_tx_clk, fab_rx_clk, partition | 1.25 GHz at SS | met (the figures above are the worst of all clocks) |
-| all clocks, flat across both levels | as above | met: core_clk setup +4.3 ps (SS), hold +7.1 ps (FF, both modes); lane windows setup +4.5 ps, hold +4.3 ps (SS) |
-| top, sign-off through the partition's views | as above | met but for the lane outputs: -4.9 ps setup and -5.2 ps hold at SS, +0.8 ps and -1.1 ps at TT, met at FF (review R12, 'tool:' rows); elsewhere setup +1.2 ps (SS), hold +6.9 ps (FF) |
+| all clocks, flat across both levels | as above | met: core_clk setup +42.7 ps (SS), hold +2.5 ps (FF, both modes); lane windows setup +4.5 ps, hold +4.3 ps (SS) |
+| top, sign-off through the partition's views | as above | met but for the lane outputs: -4.9 ps setup and -5.2 ps hold at SS, +0.8 ps and -1.1 ps at TT, met at FF (review R12, 'tool:' rows); elsewhere setup +31.1 ps (SS), hold +5.8 ps (FF) |
 | lane data against lane clock at the pins | within 25 ps, SS and FF | -1.5 to +1.1 ps (SS), -3.0 to +0.2 ps (FF), flat |
 | lane to lane in one port | within 150 ps | 1.3 ps (SS), 0.8 ps (FF), lane table |
 | core_clk inside the partition | 250 ps, 50 ps skew | 165.2 to 178.8 ps, skew 13.6 ps (SS) |
-| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 204.8 to 215.8 ps, skew 11.0 ps (SS) |
-| core_clk flat, top and partitions | 600 ps, 100 ps skew | 354.4 to 385.9 ps, skew 31.5 ps (SS); skew 20.2 ps (FF) |
+| core_clk, top pin to partition clock pins | 330 ps, 50 ps skew | 237.8 to 243.7 ps, skew 5.9 ps (SS) |
+| core_clk flat, top and partitions | 600 ps, 100 ps skew | 387.2 to 424.2 ps, skew 37.0 ps (SS); skew 30.0 ps (FF) |
 | fab_tx_clk tree | 350 ps, 80 ps skew | 60.2 to 100.6 ps, skew 40.4 ps (SS), lane flops early on purpose |
 | fab_rx_clk insertion | 150 ps | 66.7 to 69.0 ps (SS) |
 | partition utilization | 58% | 56.2% placed, 57.9% routed with the spares (`make floorplan-final`, band 58% +/- 2) |
 | channels between partitions | at most 12 um | 9.936 um |
-| top global routing | no overflow | 0 edges over capacity |
+| top global routing | no overflow | **missed**: one gcell edge of M3 a track over the capacity that the layer adjustment leaves, with free tracks; detailed routing 0 violations |
 | router violations, antennas, DRC | none | 0 at both levels (sign-off drc and routing) |
-| top's hold cells | at most half of release 1.1's 401.5 um2 | **missed**: 235.7 um2 (58.7%), 3,297 cells, 261.8 uW (`make hold-buffers`) |
-| spare cells | at least 1% of each level's cells | partition 160 (1.07%), top 660 (1.28%), every register within the bound of a spare flop of its clock (`make spares`) |
+| top's hold cells | at most half of release 1.1's 401.5 um2 | met: 195.5 um2 (48.7%), 2,671 cells, 229.9 uW (`make hold-buffers`) |
+| spare cells | at least 1% of each level's cells | partition 160 (1.07%), top 708 (1.38%), every register within the bound of a spare flop of its clock (`make spares`) |
 | partition size | estimate 21,000 | 13,170 cells at synthesis, FIFO_DEPTH 7 |
-| top's own size | estimate 19,000 | 39,712 cells at synthesis |
-| SLVT share | at most 35% | 3.1% partition, 4.5% top, 3.8% chip |
-| static IR drop | 2.0% top, 1.0% partition | 0.87% top, 0.32% partition |
-| power | no target | 96.4 mW with each partition at 5.25 mW (sign-off's power check) |
+| top's own size | estimate 19,000 | 39,959 cells at synthesis |
+| SLVT share | at most 35% | 3.1% partition, 2.7% top, 2.9% chip |
+| static IR drop | 2.0% top, 1.0% partition | 0.88% top, 0.32% partition |
+| power | no target | 96.3 mW with each partition at 5.25 mW (sign-off's power check) |
 | coverage | 90% of lines and branches | top 99.9% and 99.5%, partition 99.5% and 98.5% |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30, partition 29 of 30, from the twelve bench runs alone; control 20 of 20 at both |
 
@@ -73,38 +75,44 @@ work, not from the specification.
 
 ## What is closed and what is open
 
-Closed in r20: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
+Closed in r21: the partition's whole sign-off run (SIGNOFF PASS, 27 checks),
 every item of the top's run but the three below, and every own check: flat
 timing at SS and FF in both modes, the lane table, the clock reports of each
 level and flat, SLVT share, utilization and channels, scan shift of all 16
 chains, the four-state reset check, the outlines of both GDS files, the bump
-feed points, the abutted nets and the spare cells of both levels with the
-revision read from the top's metal. The equivalence checker proved both
-levels' final netlists equal to their RTL. The lane bound's view comparison
-failed in the run on a fault of its script, and passed on the same layouts
-once that was fixed (commit b265f45).
+feed points, the abutted nets, the lane bound, the top's hold cells and the
+spare cells of both levels with the revision read from the top's metal. The
+equivalence checker proved both levels' final netlists equal to their RTL.
+Admission counts every cell of the packets admitted before it, and the
+testbench's `buffer_full` run, which fails on release 1.3's RTL, shows it.
 The partition's core-side budgets are derived from the top's registers (plan,
 Partition port budgets) and reviewed (design review, B1 to B9), the spare
 cells and the revision field are planned and reviewed (plan, Spare cells and
-metal revisions; design review, M0 to M7), the top's global routing has no
-overflow, and both levels have an ECO stage, which at the top stepped 13
-delay cells down on paths that missed setup.
+metal revisions; design review, M0 to M7), and both levels have an ECO stage,
+which at the top put a delay cell before seven MC inputs that flat timing
+needs (below).
 
-Open, as the project's own row `own:top_hold_cells` of `signoff/pending`
-(sign-off reads rows of other names as the project's own):
+Open, and not a row of `signoff/pending`:
 
-- The top's hold cells take 235.7 um2, over the 200.8 um2 (half of release
-  1.1's) that release 1.2 met with 177.8 um2. The global-route stage
-  inserted 1,812 cells against 961, and the worst MC and NP bits keep 33 and
-  49 ps of hold at FF, so the cells overshoot the repair's 5 ps. The cause is
-  not yet found (`runs/r20_release.rst`).
+- The top's global routing ends with one gcell edge of M3, in the channel
+  between the middle link macros at (141.4, 166.4) um, one track over the
+  capacity that the layer adjustment of 0.25 leaves (GRT-9010: it has free
+  tracks), where release 1.3 had none. Detailed routing finished with no
+  violation, and sign-off's routing and DRC checks pass. A trial with M3's
+  adjustment at 0.2 left one edge over at the same place (`runs/r21_release.rst`).
 
 Seen, and not misses:
 
-- The top's worst register setup at SS is +1.2 ps (+43.9 ps in release 1.2),
-  on an MC read-response capture register behind delay cells. It passes.
-- The spare flops are clocked and draw 32 uW in each partition and 193 uW at
-  the top (0.6% and 0.8% of those levels' cells).
+- The top's port budgets count from the mean clock arrival of the registers
+  that a session sees. Flat, with the partitions' registers, that mean lies
+  10.6 ps earlier at FF than in the top's own timing, so the MC and NP
+  inputs have 10.6 ps less hold there. The top's ECO stage keeps those inputs
+  13 ps above zero hold in its own timing, which left 2.5 ps flat.
+- The spare flops are clocked and draw 32 uW in each partition and 209 uW at
+  the top (0.6% and 0.9% of those levels' cells).
+- The ID's revision field reads 0x0001, as in release 1.3: it counts metal
+  releases on one base, and this release is a new base layout, so software
+  cannot tell 1.3 from 1.4 by the ID.
 
 Open, each a row of `signoff/pending`:
 
@@ -175,6 +183,76 @@ SIGNOFF PASS signs off, and the synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`, together with OpenROAD, OpenSTA,
 KLayout, Verilator, Python 3 and rumur for the models. `build/` holds every
 result and can be a link to a cache folder.
+
+## Release 1.4
+
+Release 1.4 is commit 38e04ae. It mends admission and changes nothing else in
+the design's function. What changed since release 1.3 (60315b7), and why:
+
+- Admission. At a packet's first beat the segmenter compared the buffer
+  manager's free cells with 150, and that count takes a cell out only once
+  the buffer manager has taken it from the segmenter's three-entry ring. Up
+  to three cells of the packets before were counted as free, so a packet
+  could be admitted with 147 to 149 cells left, and the NP stream then
+  waited for cells to come free: for good with the ports disabled or the
+  fabric holding its credit. Admission now asks for 150 cells beyond the
+  ring's entries in use (plan, Segmenter; interface, NP stream).
+- The testbench's `buffer_full` run has a second part in which no cell
+  leaves the buffer unless the bench gives the fabric room, so the bench
+  decides each admission itself: the case with the ports disabled, and six
+  with the ports enabled and trc 8 around 150 free cells. It fails 21 checks
+  on release 1.3's RTL and passes on this one. The `workload` run takes
+  `+packet_bytes=N` and `+random_queues` for the rate figures above.
+- The interface document, the plan and the integration notes state the
+  admission rule as mended and what they left unsaid or said wrongly about
+  resets, count frames, credit room, registers and rates.
+- The ECO stage keeps the top's MC and NP inputs 13 ps above zero hold in
+  the top's own timing, since flat timing, whose port budgets count from a
+  mean clock arrival that takes in the partitions' registers, gave two MC
+  inputs -0.2 ps at FF on the first layout. Its repair session now repairs
+  only the classes of endpoints that extraction found; the hold repair that
+  ran there as well had added 277 delay cells that no extracted endpoint
+  needed.
+- The project's own pending row for the top's hold cells is gone: sign-off's
+  lock check fails on a row that the locked list does not hold, and the
+  target is met.
+
+The partition is the layout of release 1.3, file for file. No earlier ECO
+patch or metal change exists that this layout leaves unused.
+
+| figure | partition 1.3 | partition 1.4 | top 1.3 | top 1.4 |
+|---|---|---|---|---|
+| cells at synthesis | 13,170 | 13,170 | 39,712 | 39,959 |
+| standard cells, fill and taps left out | 14,955 | 14,955 | 51,696 | 51,398 |
+| standard-cell area | 2,876.3 um2 | 2,876.3 um2 | 7,107.7 um2 | 7,090.9 um2 |
+| utilization, routed | 57.9% | 57.9% | 62.6% | 62.6% |
+| spare function cells and ties | 160 and 62 (1.07%) | 160 and 62 (1.07%) | 660 and 220 (1.28%) | 708 and 236 (1.38%) |
+| power of the level | 5.25 mW | 5.25 mW | 96.39 mW (chip) | 96.29 mW (chip) |
+| worst setup at SS, register paths / lane outputs | +32.1 / +4.4 ps | +32.1 / +4.4 ps | +1.2 / -4.9 ps | +31.1 / -4.9 ps |
+| worst hold at FF, register paths / lane outputs | +10.0 / +6.9 ps | +10.0 / +6.9 ps | +6.9 / +1.3 ps | +5.8 / +1.3 ps |
+| flat core_clk setup at SS / hold at FF | | | +4.3 / +7.1 ps | +42.7 / +2.5 ps |
+| top's hold cells | | | 235.7 um2 (missed) | 195.5 um2 (met) |
+| top global routing, edges over capacity | | | 0 | 1 (missed) |
+
+Run r21 is `make signoff` from a clean checkout of 38e04ae with an empty
+`build/` (33 min, exit 0). Its figures are those in the table of targets
+above. The top stays open on the same three 'tool:' rows with the figures of
+release 1.3, and no new row. `signoff run --release` gave SIGNOFF PASS for the
+partition (28 passed) and SIGNOFF FAIL for the top on its three open items
+alone (27 passed, lock and record matched). The equivalence checker proved
+both levels' final netlists equal to their RTL. `make handoff` wrote 25
+files: against release 1.3 every partition file, the top's LEF and SDC files
+and the lane reports are the same, and the top's layout, netlist, SPEF and
+Liberty views and the lane table differ (`runs/handoff_manifest_1.4.txt`).
+Two earlier attempts of r21, one that failed flat timing and one over the
+hold-cell target, and the rate figures are recorded in
+`runs/r21_release.rst`. The commits after 38e04ae change only records,
+documents, a log excerpt in `tools/logs` and the count of loaded nets in the
+parasitics row of `signoff/pending` (52,494 in r21); no layout changes.
+
+What is signed off: the partition `tm_port`, by SIGNOFF PASS in its whole run
+and in its release run. What stays open: the top `thermal_tm`, on the three
+'tool:' rows above, and the top's global-routing overflow of one edge.
 
 ## Release 1.3
 
