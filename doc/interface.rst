@@ -826,9 +826,8 @@ Collisions
        packet or packet tail after it is discarded, which can drop one
        complete packet.
    * - buffer full
-     - A packet whose first beat finds fewer than 150 free cells, counting
-       the cells of the packets admitted before it as used, is dropped whole.
-       An admitted packet is never cut, and the stream never waits for a cell
+     - A packet that admission refuses (NP stream) is dropped whole. An
+       admitted packet is never cut, and the stream never waits for a cell
        to come free.
    * - CONTROL.port_enable cleared while picks of that port are in flight
      - Picks already made complete, and no new picks are made: at most four

@@ -92,7 +92,9 @@ metal revisions; design review, M0 to M7), and both levels have an ECO stage,
 which at the top put a delay cell before seven MC inputs that flat timing
 needs (below).
 
-Open, and not a row of `signoff/pending`:
+Open, and not a row of `signoff/pending`, since sign-off measures no
+global-routing overflow and its lock check fails on a pending row that the
+locked list does not hold:
 
 - The top's global routing ends with one gcell edge of M3, in the channel
   between the middle link macros at (141.4, 166.4) um, one track over the
