@@ -24,6 +24,11 @@ report_scene_slacks $scenes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+# A level can anneal the repaired placement for room to route, each cell
+# within a reach of rows, so that the tree's leaves stay where the repair saw them.
+if {[info exists cts_repair_anneal_rows]} {
+  improve_placement -max_displacement $cts_repair_anneal_rows
+}
 check_placement -verbose
 
 # Reports

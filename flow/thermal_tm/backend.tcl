@@ -13,6 +13,12 @@ set cts_after_tree {}
 # BUFx2 for their area.
 set dont_use_cells [lsearch -all -inline -not -regexp $dont_use_cells {x1?p}]
 set setup_margin 10
+# The repair after the tree adds about 1,600 hold cells and rebuilds about a
+# hundred cones of logic, most of them in the central column between the link
+# macros, where run r21 then had one M3 edge of global routing a track over its
+# capacity. The repaired placement is annealed for room to route, each cell
+# within one row of where it stood.
+set cts_repair_anneal_rows 1
 # The flow's global-route estimate reads hold up to 5 ps better than sign-off
 # at 99% of the near ends, and its extraction up to 3 ps better at all of them.
 set hold_margin 5
