@@ -24,10 +24,32 @@ report_scene_slacks $scenes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-# A level can anneal the repaired placement for room to route, each cell
-# within a reach of rows, so that the tree's leaves stay where the repair saw them.
+# A level can anneal the repaired logic for room to route, each cell within a
+# reach of rows. Registers and the cells on clock nets stay where the tree was
+# built, so the clock arrivals stay those that the repair timed.
 if {[info exists cts_repair_anneal_rows]} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set hold [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set hold 1
+      }
+    }
+    if {$hold} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   improve_placement -max_displacement $cts_repair_anneal_rows
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "anneal after the repair: [llength $held] registers and clock cells held"
 }
 check_placement -verbose
 

@@ -184,7 +184,11 @@ if {"setup" in $repair} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $repair} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set hold_options {}
+  if {[info exists eco_hold_missed_only] && $eco_hold_missed_only} {
+    lappend hold_options -hold_missed_only
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 }
 detailed_placement
 foreach inst $fixed {

@@ -16,8 +16,9 @@ set setup_margin 10
 # The repair after the tree adds about 1,600 hold cells and rebuilds about a
 # hundred cones of logic, most of them in the central column between the link
 # macros, where run r21 then had one M3 edge of global routing a track over its
-# capacity. The repaired placement is annealed for room to route, each cell
-# within one row of where it stood.
+# capacity. The repaired logic is annealed for room to route, each cell within
+# one row of where it stood; registers and clock cells stay, since moving them
+# shifted the clock arrivals and cost 157 more hold cells on the MC inputs.
 set cts_repair_anneal_rows 1
 # The flow's global-route estimate reads hold up to 5 ps better than sign-off
 # at 99% of the near ends, and its extraction up to 3 ps better at all of them.
@@ -39,6 +40,11 @@ set repair_skip_ports {fab_tx_data_* fab_tx_frame_* fab_tx_parity_*}
 # Endpoints below these slacks, in ps, are repaired after routing.
 set eco_setup_margin 0
 set eco_hold_margin 3
+# The ECO's hold repair mends the endpoints below that margin and pads no
+# others: with one endpoint at 1.6 ps the repair otherwise added 284 delay
+# cells at endpoints that met it. The partition keeps the repair that built
+# its layout of release 1.3.
+set eco_hold_missed_only 1
 # The port budgets count from the mean clock arrival of the registers that a
 # session sees. The top's sessions see only its own registers, the chip and the
 # flat timing of both levels the partitions' too. On run r21's first layout that
