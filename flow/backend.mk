@@ -63,7 +63,7 @@ route-tm_port: cts-tm_port
 eco-tm_port: route-tm_port
 	@$(STAGE) --name eco --dir $(PORT)/eco \
 	  --inputs $(PORT)/route/tm_port.odb $(SDC_FILES_tm_port) $(SHIFT_SDC_tm_port) $(BACKEND_TCL) \
-	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/eco.tcl \
+	    flow/tm_port/settings.tcl flow/tm_port/backend.tcl flow/common/eco.tcl tools/hooks/eco_hold_repair.tcl \
 	  --outputs $(PORT)/eco/tm_port.odb \
 	  -- $(PORT_BACKEND_ENV) FLOW_IN=$(PORT)/route FLOW_OUT=$(PORT)/eco FLOW_PNR=$(PNR) \
 	    $(PNR) -exit flow/common/eco.tcl
@@ -138,7 +138,7 @@ route-thermal_tm: cts-thermal_tm
 eco-thermal_tm: route-thermal_tm
 	@$(STAGE) --name eco --dir $(TOP)/eco \
 	  --inputs $(TOP)/route/thermal_tm.odb $(SDC_FILES_thermal_tm) $(SHIFT_SDC_thermal_tm) $(BACKEND_TCL) $(TOP_VIEW_FILES) \
-	    flow/thermal_tm/settings.tcl flow/thermal_tm/backend.tcl flow/common/eco.tcl \
+	    flow/thermal_tm/settings.tcl flow/thermal_tm/backend.tcl flow/common/eco.tcl tools/hooks/eco_hold_repair.tcl \
 	  --outputs $(TOP)/eco/thermal_tm.odb \
 	  -- $(TOP_BACKEND_ENV) FLOW_IN=$(TOP)/route FLOW_OUT=$(TOP)/eco FLOW_PNR=$(PNR) \
 	    $(PNR) -exit flow/common/eco.tcl

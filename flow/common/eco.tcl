@@ -183,12 +183,10 @@ if {"inputs" in $repair} {
 if {"setup" in $repair} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
+# The hold repair, with the level's choice of repairing only the endpoints
+# below the margin, is the tool's own and stands in a hook.
 if {"hold" in $repair} {
-  set hold_options {}
-  if {[info exists eco_hold_missed_only] && $eco_hold_missed_only} {
-    lappend hold_options -hold_missed_only
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+  source $::env(FLOW_HOOKS)/eco_hold_repair.tcl
 }
 detailed_placement
 foreach inst $fixed {

@@ -44,7 +44,7 @@ set eco_hold_margin 3
 # others: with one endpoint at 1.6 ps the repair otherwise added 284 delay
 # cells at endpoints that met it. The partition keeps the repair that built
 # its layout of release 1.3.
-set eco_hold_missed_only 1
+set eco_hold_misses_only 1
 # The port budgets count from the mean clock arrival of the registers that a
 # session sees. The top's sessions see only its own registers, the chip and the
 # flat timing of both levels the partitions' too. On run r21's first layout that
