@@ -14,5 +14,6 @@ stage marked FAIL names the check that ended that run.
 layouts of run r11 (release 1.0), with their sizes and checksums,
 ``handoff_manifest_1.1.txt`` those of run r14 (release 1.1) and
 ``handoff_manifest_1.2.txt`` those of run r18 (release 1.2),
-``handoff_manifest_1.3.txt`` those of run r20 (release 1.3) and
-``handoff_manifest_1.4.txt`` those of run r21 (release 1.4).
+``handoff_manifest_1.3.txt`` those of run r20 (release 1.3),
+``handoff_manifest_1.4.txt`` those of run r21 (release 1.4) and
+``handoff_manifest_1.5.txt`` those of run r22 (release 1.5).

@@ -209,8 +209,8 @@ and the antenna check reported 0 violations.
 What failed or was not checked
 ------------------------------
 
-The hold repair at the tree stopped at its buffer limit (``RSZ-0508 Max buffer
-count reached``, after 2,964 buffers) and left -1.8 ps at FF, which the route
+The hold repair at the tree stopped at its buffer limit (its count of
+buffers reached, after 2,964 buffers) and left -1.8 ps at FF, which the route
 stage's repair took up. Most of those buffers hold the scan paths in shift
 mode. The floorplan check still asks for LVT lane cells and fails on the SLVT
 ones (``FAIL lane cells LVT within 5 um of their pins``) until it is brought

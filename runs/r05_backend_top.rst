@@ -97,7 +97,7 @@ the tightest spot at 103% of what detailed routing can fill:
 ::
 
    Total          7624010       1049978           13.77%             3 /  0 / 50
-   [INFO GRT-9011] Tightest area (75.2, 95.8) (77.5, 98.0) um: 103% of what detailed routing can fill
+   tightest gcell (75.2, 95.8) to (77.5, 98.0) um: 103% of what detailed routing can fill
 
 The run before r04's last change, whose placement differed only through the
 partition's views, left 1,194 such edges (105% at the tightest), and routed

@@ -308,13 +308,10 @@ The top's global routing ends with one gcell edge over the capacity that the
 layer adjustment leaves (release 1.3: none), the same in every attempt,
 since the stages up to routing did not change between them:
 
-::
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks;
-   all have free tracks.
-   M3  Max H / Max V / Total Congestion  0 / 1 / 1
-   Tightest area (141.4, 166.4) (143.6, 168.7) um: 103% of what detailed
-   routing can fill; 0.0% of the die is above 100%.
+One edge exceeded the adjusted capacity by one track, with free tracks
+left there; M3 held it, the only layer with an edge over. The tightest gcell,
+at (141.4, 166.4) um, read 103% of what detailed routing can fill, and no
+other part of the die was above 100%.
 
 The edge lies on M3 in the channel between the middle link macros.
 Detailed routing finished it with no violation, and sign-off's routing and

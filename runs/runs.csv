@@ -80,3 +80,10 @@ r21-b,2c98219,thermal_tm,make signoff (pass; hold cells 211.6 um2 over the 200.8
 r21-g,87ab4bc (working tree),thermal_tm,trial layout with M3's route adjustment at 0.2 (one edge still over; not kept),,,,1,,,r21_release.rst
 r21-p,38e04ae,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r21_release.rst
 r21-t,38e04ae,thermal_tm,release (fails only on the three open items),,,,1,0,89087,r21_release.rst
+r22-g0,7eb0c36 (working tree),thermal_tm,global-route probes on r21's tree-stage database (no timing for the router: 0 edges but 205.2 um2 of hold cells; M3 adjustment 0.30/0.35: 6/27 edges; padding or annealing near the edge: 1 edge; not kept),,,,1,,,r22_release.rst
+r22-g1,7eb0c36 (working tree),thermal_tm,trial layout with unrestricted anneal after the tree (hold cells 219.3 um2; not kept),,,,0,0,89087,r22_release.rst
+r22-g2,e1884e2 (working tree),thermal_tm,trial layout with the ECO's hold repair limited to endpoints below its margin at both levels (partition layout changed; not kept),29.6,0.0,5.6,0,0,89087,r22_release.rst
+r22-a,e1884e2,thermal_tm,make signoff (pass; hold cells 207.1 um2 over the 200.8 um2 target),31.0,0.0,5.8,0,0,89087,r22_release.rst
+r22-g3,e1884e2 (working tree),thermal_tm,trial layout with registers and clock cells held in the anneal (route stage 195.3 um2; ECO padding 284 cells; then that limit for the top: 196.3 um2; kept as a5730e6),31.0,0.0,5.4,0,0,89087,r22_release.rst
+r22-p,a5730e6,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r22_release.rst
+r22-t,a5730e6,thermal_tm,release (fails only on the three open items),31.0,0.0,5.4,0,0,89087,r22_release.rst

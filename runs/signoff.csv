@@ -2,7 +2,7 @@ name,figure,value
 thermal_tm,bench_line_rate_gbps,225.5
 thermal_tm,bench_steady_end_ns,9132.4
 thermal_tm,bench_steady_start_ns,4632.4
-thermal_tm,cell_area_um2,7090.87
+thermal_tm,cell_area_um2,7095.52
 thermal_tm,core_area_um2,89086.7
 thermal_tm,die_area_um2,90139.4
 thermal_tm,excepted_endpoints,844
@@ -11,11 +11,11 @@ thermal_tm,hold_slack_ns,-0.005194
 thermal_tm,max_delays_ns,11.8
 thermal_tm,multicycles,-1
 thermal_tm,period_ns,1
-thermal_tm,power_mw,96.2909
+thermal_tm,power_mw,96.2941
 thermal_tm,setup_slack_ns,-0.004926
 thermal_tm,synth_cells,39959
 thermal_tm,timed_endpoints,43060
-thermal_tm,wire_length_um,610530
+thermal_tm,wire_length_um,608742
 tm_port,bench_line_rate_gbps,225.5
 tm_port,bench_steady_end_ns,9132.4
 tm_port,bench_steady_start_ns,4632.4
