@@ -28,8 +28,8 @@ says otherwise.
 
 The RTL changed last at commit 2208cf2 (release 1.4), which makes admission
 count the cells of earlier packets still in the segmenter's ring; the
-partition's RTL, netlist and layout are those of release 1.3. The ID register still reads
-0x544D0001. Since release 1.0 the link RAM's simulation model in `macros/`
+partition's RTL, netlist and layout are those of release 1.3. The ID
+register still reads 0x544D0001. Since release 1.0 the link RAM's simulation model in `macros/`
 takes an option that corrupts the parity of chosen link entries, for the
 testbench alone. The outlines are frozen at those of r08 and r09 (partition
 60.048 x 86.130 um, top 298.080 x 302.400 um). Every shape of both GDS files
@@ -82,7 +82,8 @@ chains, the four-state reset check, the outlines of both GDS files, the bump
 feed points, the abutted nets, the lane bound, the top's hold cells and the
 spare cells of both levels with the revision read from the top's metal. The
 top's global routing ends with no edge over its capacity, as in release 1.3,
-and its hold cells stay under their target. The equivalence checker proved both levels' final netlists equal to their RTL.
+and its hold cells stay under their target. The equivalence checker proved
+both levels' final netlists equal to their RTL.
 Admission counts every cell of the packets admitted before it, and the
 testbench's `buffer_full` run, which fails on release 1.3's RTL, shows it.
 The partition's core-side budgets are derived from the top's registers (plan,
@@ -94,8 +95,8 @@ needs (below) and one hold cell.
 
 Seen, and not misses:
 
-- The central column between the link macros stays at the limit of its M3
-  capacity. The flow counts overflow at the route stage's first global route
+- A weakness that a probe found: the central column between the link macros
+  stays at the limit of its M3 capacity. The flow counts overflow at the route stage's first global route
   (0 edges, as in every release). The incremental update after that stage's
   repair reported 62 edges over before its own reroute passes and stores no
   count after them; a probe outside the flow that routed the repaired
@@ -105,8 +106,8 @@ Seen, and not misses:
   (`runs/r22_release.rst`).
 
 - The top's port budgets count from the mean clock arrival of the registers
-  that a session sees. Flat, with the partitions' registers, that mean lies
-  10.6 ps earlier at FF than in the top's own timing, so the MC and NP
+  that a session sees. Flat, with the partitions' registers, that mean lay
+  10.6 ps earlier at FF than in the top's own timing on r21's first layout, so the MC and NP
   inputs have 10.6 ps less hold there. The top's ECO stage keeps those inputs
   13 ps above zero hold in its own timing, which left 3.2 ps flat.
 - The spare flops are clocked and draw 32 uW in each partition and 209 uW at
