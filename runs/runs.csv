@@ -87,3 +87,5 @@ r22-a,e1884e2,thermal_tm,make signoff (pass; hold cells 207.1 um2 over the 200.8
 r22-g3,e1884e2 (working tree),thermal_tm,trial layout with registers and clock cells held in the anneal (route stage 195.3 um2; ECO padding 284 cells; then that limit for the top: 196.3 um2; kept as a5730e6),31.0,0.0,5.4,0,0,89087,r22_release.rst
 r22-p,a5730e6,tm_port,release (SIGNOFF PASS),,,,0,0,5015,r22_release.rst
 r22-t,a5730e6,thermal_tm,release (fails only on the three open items),31.0,0.0,5.4,0,0,89087,r22_release.rst
+r22-g4,e1884e2 (working tree),thermal_tm,probe: a fresh global route of attempt 4's placement after the route stage's repair (one M3 edge over at the same place; the flow counts the first route),,,,1,,,r22_release.rst
+r22-h,d117543,thermal_tm,layout of both levels with the ECO's hold repair moved into a hook (GDS netlists and SPEF of r22 byte for byte at both levels),31.0,0.0,5.4,0,0,89087,r22_release.rst
